@@ -414,9 +414,11 @@ Signal routing uses M1 to M7.
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh. The supply is fed
-at points on the M9 straps at the pitch of the parent grid, and those points are given
-to sign-off as the power sources. Static drop must stay within 2% on VDD and on VSS,
+The grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh at a 21.6 um
+pitch. The supply is fed at points on the M9 straps at the pitch of the parent grid, and
+those points are given to sign-off as the power sources. The parent grid is taken to land
+at a 43.2 um pitch in both directions, which is every second M9 strap of each supply, with
+three points on each such strap. Static drop must stay within 2% on VDD and on VSS,
 which is 14 mV at the typical 0.7 V. This is the block's share, because the parent's
 grid drop adds to it.
 

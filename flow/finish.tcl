@@ -24,7 +24,7 @@ foreach corner {ss ff} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 

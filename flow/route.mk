@@ -1,9 +1,9 @@
 # Routing, final database and GDS
 
-ROUTE_OPENROAD := openroad -no_init -exit -threads 6
+ROUTE_OPENROAD := openroad -no_init -exit -threads 10
 PLATFORM_HOME := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: route finish gds route-pictures
+.PHONY: route eco finish gds route-pictures
 
 # Global and detailed routing
 INPUTS_route := $(RESULTS)/6_cts.odb flow/route.tcl constraints/func.sdc
@@ -12,8 +12,17 @@ route: $(RESULTS)/7_route.odb
 $(RESULTS)/7_route.odb: $(STAMPS)/route.hash
 	$(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
+# Timing ECO on the routed database
+# The routed wires are extracted in one session and repaired in the next.
+INPUTS_eco := $(RESULTS)/7_route.odb flow/eco.tcl constraints/func.sdc
+$(STAMPS)/eco.hash: $(INPUTS_eco)
+eco: $(RESULTS)/7_eco.odb
+$(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash
+	ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_extract.log
+	ECO_STEP=repair $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
 # Supplies, DEF, netlist and parasitics
-INPUTS_finish := $(RESULTS)/7_route.odb flow/finish.tcl constraints/func.sdc
+INPUTS_finish := $(RESULTS)/7_eco.odb flow/finish.tcl constraints/func.sdc
 $(STAMPS)/finish.hash: $(INPUTS_finish)
 finish: $(RESULTS)/8_final.odb $(RESULTS)/8_final.gds
 $(RESULTS)/8_final.odb: $(STAMPS)/finish.hash

@@ -5,7 +5,7 @@ set build build/flow/results
 if {[info exists ::env(FLOW_BUILD)]} {
   set build $::env(FLOW_BUILD)
 }
-set_thread_count 6
+set_thread_count 10
 
 # Read the SS and FF views
 # Hold is judged and repaired at the fast corner, so this stage loads both

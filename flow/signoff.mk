@@ -5,11 +5,11 @@ SIGNOFF_OUT := build/signoff-run
 CHECKS_OPENROAD := openroad -no_init -exit -threads 3
 SIGNOFF_ITEMS := signoff xcheck check-slvt check-floorplan trunk-report-ss trunk-report-ff scan-shift
 
-.PHONY: signoff signoff-build xcheck check-slvt xcheck-selftest check-slvt-selftest \
+.PHONY: signoff signoff-build power-sources xcheck check-slvt xcheck-selftest check-slvt-selftest \
   $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
 
 # Build every stage to GDS
-signoff-build: synth floorplan pdn scan place stitch cts route finish
+signoff-build: synth floorplan pdn scan place stitch cts route eco finish
 
 # Run the command and the project's own scripts
 # Every item runs even when an earlier one fails, so that one run lists all
@@ -44,6 +44,11 @@ signoff-item-check-floorplan: check-floorplan
 signoff-item-trunk-report-ss: trunk-report-ss
 signoff-item-trunk-report-ff: trunk-report-ff
 signoff-item-scan-shift: scan-shift
+
+# Supply feed points for the drop analysis
+# The generated table is committed, so that sign-off reads it without a build.
+power-sources: $(RESULTS)/3_pdn.odb scripts/power_sources.tcl
+	$(CHECKS_OPENROAD) scripts/power_sources.tcl
 
 # Four-state reset check
 xcheck:

@@ -1,6 +1,6 @@
 # Reedmace-XBAR sign-off configuration
 
-include = "signoff/reedmace_xbar.limits.toml"
+include = ["signoff/reedmace_xbar.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
