@@ -23,9 +23,66 @@ buffer_ports
 # A density of 55% holds every band under the plan's limit.
 global_placement -timing_driven -routability_driven -density 0.55
 
+# Pull each link's read side next to its macros
+# The read-side registers are clocked by the link's read gate. Global
+# placement spreads them up to 100 um north of the macros, which makes their
+# leaf tree the latest in clk_core, so they are pressed into a band above the
+# macros, keeping their order, and legalized with the rest.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round(20.0 * $dbu)}]
+foreach link {0 1 2 3} {
+  set x0 1e12
+  set x1 0
+  set y1 0
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] && [regexp "^g_link\\\\?\\\[$link\\\\?\\\]\\.g_ram" $name]} {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    } elseif {[regexp "^g_link\\\\?\\\[$link\\\\?\\\]\\.u_read\\." $name] && [[$inst getMaster] isSequential]} {
+      lappend members $inst
+    }
+  }
+  set y0 [expr {$y1 + round(2.16 * $dbu)}]
+  set top $y0
+  foreach inst $members {
+    set top [expr {max($top, [lindex [$inst getLocation] 1])}]
+  }
+  set moved 0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set new_x [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
+    set new_y $y
+    if {$y > $y0 && $top > $y0 + $band} {
+      set new_y [expr {$y0 + round(double($y - $y0) * $band / ($top - $y0))}]
+    }
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr moved
+    }
+  }
+  puts [format "place: link %d read side, %d of %d registers pressed into %.1f um above the macros" \
+    $link $moved [llength $members] [expr {$band / double($dbu)}]]
+}
+
+# Split the tie cells
+# Synthesis shares one tie cell among up to a thousand pins across the die,
+# so each load gets its own beside it. This is done after global placement,
+# which then sees the same netlist as synthesis gave.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
 # Buffer long nets and fix slew as the placed netlist needs
+# The functional constraints hold scan_en at 0, and repair leaves a constant
+# net alone, so the case is lifted here to give its 12,700 loads a tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Connect the new buffers to the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
