@@ -93,7 +93,8 @@ ci-flow: $(RESULTS)/5_place.odb
 check-floorplan: $(RESULTS)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must reject a database with one macro turned.
+# The check must reject a database with one macro turned, and one with
+# 10,000 extra cells.
 check-floorplan-selftest: $(RESULTS)/5_place.odb
 	@mkdir -p $(SELFTEST)
 	$(OPENROAD) tests/cases/turn_macro.tcl 2>&1 | tee $(SELFTEST)/turn_macro.log
@@ -104,6 +105,14 @@ check-floorplan-selftest: $(RESULTS)/5_place.odb
 	fi
 	@grep "FAIL.*orientation" $(SELFTEST)/check_floorplan.log
 	@echo "selftest: PASS, the turned macro was rejected"
+	$(OPENROAD) tests/cases/add_cells.tcl 2>&1 | tee $(SELFTEST)/add_cells.log
+	@echo "selftest: the check must fail on the crowded core"
+	@if FLOORPLAN_DB=$(SELFTEST)/crowded.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(SELFTEST)/check_floorplan_crowded.log 2>&1; then \
+	  echo "selftest: FAIL, the check passed a crowded core"; exit 1; \
+	fi
+	@grep "FAIL utilization" $(SELFTEST)/check_floorplan_crowded.log
+	@echo "selftest: PASS, the crowded core was rejected"
 
 clean-flow:
 	rm -rf $(BUILD) $(SELFTEST)

@@ -47,8 +47,8 @@ read_sdc constraints/func.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
 # Measure the routed slack
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "eco: routed setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup_slack $hold_slack]
 report_check_types -max_slew -max_capacitance -violators
 
