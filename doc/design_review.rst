@@ -110,7 +110,8 @@ covers it. The table names the checks, and their results are kept in the run rec
        565 usable horizontal tracks after straps.
      - medium
      - The read-data buses run on M6 and M7 over the macro row.
-     - congestion map of the first global route
+     - congestion map of the global route in run r08: no overflow, the macro row mostly
+       under 60% and the north half at 80 to 100%
    * - DR-13
      - The latency table summed to 11.5 + ``OQ_DEPTH`` core cycles, while the text
        said 13.5.

@@ -294,6 +294,10 @@ centroids so that the leaf trees stay at two or three levels. The ``clk_ctl`` ga
 on the trunk much closer to the root, and its leaf tree serves only the registers, so
 it has margin against its own limit.
 
+Global placement alone spreads a read side's registers up to 100 um north of its macros,
+and their leaf tree then takes about 150 ps. The flow therefore presses each link's
+read-side registers into a 20 um band above its macros after global placement.
+
 
 Resets and modes
 ----------------

@@ -78,3 +78,23 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - 7,615 markers at 40% of the first iteration
      - ``-``
      - r06-detailed-route.rst
+   * - r07
+     - a383015
+     - placement with the read-side band, clock trees, repair
+     - +36.7 placed, met after the tree
+     - 0
+     - +13.4 (FF)
+     - ``-``
+     - ``-``
+     - 48.6% placed
+     - r07-read-band.rst
+   * - r08
+     - a383015
+     - global route, repair, detailed route (not finished)
+     - +1.2 after global-route repair
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 7,022 markers after the second router iteration
+     - 96,119 cells
+     - r08-route.rst
