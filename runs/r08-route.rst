@@ -45,12 +45,27 @@ keeps long wires on M5 and M6 where they fit.
 Detailed route
 --------------
 
-Filler and decap cells were placed before detailed routing. The router's first iteration took
-about 30 minutes and left 40,153 markers, the second about 55 minutes and left 7,022::
+Filler and decap cells were placed before detailed routing. The router ended with no marker
+after ten iterations, in 3 h 2 min 47 s at 10 threads, with a peak of 38.9 GB::
 
    [INFO DRT-0199]   Number of violations = 40153.
-       Completing 100% with 7022 violations.
+   [INFO DRT-0199]   Number of violations = 7683.
+   [INFO DRT-0199]   Number of violations = 6943.
+   [INFO DRT-0199]   Number of violations = 445.
+   [INFO DRT-0199]   Number of violations = 38.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
 
-The router is still running its third iteration at the time of this record, at about 26 to
-35 GB, so no second route could run beside it. The markers sit mostly in the crowded north
-half. The detailed route, the ECO stage, the GDS and the sign-off run are not done yet.
+The first three iterations took about 30, 55 and 40 minutes. Most of their markers were
+end-of-line keep-out and end-of-line spacing on M2 (3,531 and 707 after the third iteration),
+then spacing on M3 (560) and shorts on M2 (417). From the fourth iteration the count fell to
+445 and then to none. Routed wire is 789,518 um (M2 137,191 um, M3 224,135 um, M4 210,916 um,
+M5 94,821 um, M6 about 116,000 um, M7 about 6,400 um).
+
+A trial global route with M2, M3 and M4 held back by 0.6, 0.5 and 0.4 was run beside the
+router to look for a faster route. It had no overflow either but left clk_core at -59.5 ps
+before repair, against -19.1 ps, so it was not taken further.

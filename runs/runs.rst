@@ -90,11 +90,11 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - r07-read-band.rst
    * - r08
      - a383015
-     - global route, repair, detailed route (not finished)
+     - global route, repair, detailed route
      - +1.2 after global-route repair
      - 0
      - +9.7 (FF)
      - 0
-     - 7,022 markers after the second router iteration
+     - 0 router markers after ten iterations
      - 96,119 cells
      - r08-route.rst

@@ -18,8 +18,7 @@ behaviour in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Targets and results
 
 The block is **not signed off**. Only a `SIGNOFF PASS` from the sign-off command signs it
-off, and the full sign-off run has not been made yet, because detailed routing has not
-finished. Each figure names the commit and the run that gave it; the runs are recorded under
+off, and the full sign-off run has not been made yet. Each figure names the commit and the run that gave it; the runs are recorded under
 [runs/](runs/runs.rst).
 
 **RTL freeze.** The RTL is frozen at commit 203828a. No run since has called for an RTL
@@ -48,7 +47,7 @@ change, and every later commit changes only the flow, the checks and the documen
 | gate enables against their gate's clock | setup met | met at SS and FF | a383015, r07 |
 | setup and hold after the clock tree (estimated wires) | no negative slack | met at SS and FF, worst hold +13.4 ps | a383015, r07 |
 | setup and hold after global route and repair | no negative slack | setup +1.2 ps at SS, hold +9.7 ps at FF, overflow 0 | a383015, r08 |
-| detailed route | no marker | **not finished**: 7,022 markers after the second router iteration | a383015, r08 |
+| detailed route | no marker | 0 markers after ten router iterations (3 h 3 min at 10 threads) | a383015, r08 |
 | setup and hold, routed and extracted, every mode and corner | no negative slack | not run yet | |
 | static IR drop | 2% per rail | not run yet | |
 | DRC and LVS | no error beyond a stock block's | not run yet | |
@@ -59,8 +58,8 @@ full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met, muta
 (in CI), the constraints of both modes, the flow through global placement and scan stitching,
 the clock trunk and trees with every clock target met on placement estimates (r07), and a global
 route without overflow that meets setup and hold after repair (r08).
-What is open: detailed routing, which takes about 55 minutes a router iteration on this
-database, then the ECO stage, GDS, the hand-off views and the full sign-off run. The clock
+Detailed routing ends with no marker (r08). What is open: the ECO stage on the routed
+database, GDS, the hand-off views and the full sign-off run. The clock
 figures have not been measured on extracted wires yet. The cell count is far above the plan's
 estimate at every output-queue depth; the design was neither padded nor cut. CI takes about
 30 minutes against an aim of 20.
