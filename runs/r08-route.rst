@@ -69,3 +69,8 @@ M5 94,821 um, M6 about 116,000 um, M7 about 6,400 um).
 A trial global route with M2, M3 and M4 held back by 0.6, 0.5 and 0.4 was run beside the
 router to look for a faster route. It had no overflow either but left clk_core at -59.5 ps
 before repair, against -19.1 ps, so it was not taken further.
+
+After the router, ``check_antennas`` ran for more than 50 minutes on one thread (the kit has
+no antenna rules, so it has nothing to report), and the stage writes ``7_route.odb`` only
+after it. The routed database therefore did not exist when this record was written. The
+stage should write the database before the antenna check.
