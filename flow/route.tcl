@@ -156,10 +156,12 @@ global_connect
 # Route in detail
 detailed_route -output_drc $build/7_route_drc.rpt -output_maze $build/7_route_maze.log \
   -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $build/7_route_antennas.rpt
 if {![design_is_routed]} {
   error "route: unrouted nets remain"
 }
 
+# Write the routed database
+# The antenna check is left to sign-off. The kit has no antenna rules, and
+# check_antennas still ran for over an hour on this database.
 write_db $build/7_route.odb
 puts "route: wrote $build/7_route.odb"

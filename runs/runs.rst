@@ -98,3 +98,13 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - 0 router markers after ten iterations
      - 96,119 cells
      - r08-route.rst
+   * - r09
+     - a41be32 (stages), a383015 (database)
+     - routed, ECO (nothing to repair), final database and GDS
+     - +11.9 (own extraction)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 router markers
+     - ``-``
+     - r09-routed.rst

@@ -1,0 +1,35 @@
+r09: routed database, ECO stage, GDS and the first sign-off run
+================================================================
+
+``make route eco finish gds`` of r08 (commit a383015 with the ECO stage of a41be32, RTL
+203828a) went on after the router: the antenna check (about 85 minutes), then the ECO
+stage, which extracts the routed wires and found nothing to repair, then the final
+database, the netlist, the SPEF and the GDS. Slack on the project's own extraction, one SPEF
+read at both corners::
+
+   eco: routed setup WNS 11.9 ps at SS, hold WNS 6.6 ps at FF
+   eco: no violation, the routed database is kept
+
+The trunk report on the final database with that SPEF (``TRUNK_SPEF``) misses the
+clk_core insertion limit by 2.6 ps at SS. The placement estimate of r07 was 347.8 ps::
+
+   trunk: PASS gate arrival spread 6.5 ps, limit 30 ps
+   trunk: FAIL clk_core insertion 352.6 ps, limit 350 ps
+   trunk: PASS clk_core skew 57.8 ps, limit 80 ps
+   trunk: PASS clk_lnk2 skew 59.6 ps, limit 80 ps
+
+The gates are reached at 211 to 218 ps, about 9 ps later than on the estimate, and the
+latest leaves are those of the ungated branches.
+
+The final stage's slew report lists 12,763 violations, all on the scan-enable pins of scan
+flops, with slews of about 549 ns (``g_vault[15].u_port.port_flit[69]$_DFF_P_/SE`` and
+others). The pins are held at 0 by the functional constraints. Whether the figure comes from
+the constant or from a broken ``scan_en`` tree after routing has not been found yet.
+
+The routed GDS picture is ``runs/pictures/routed.png``. It shows the outline and the macro
+row, and no detail at that size.
+
+``signoff run signoff/reedmace_xbar.toml --record`` was started on this database. At the
+time of this record it had passed size, placement, design and structure, found antenna not
+applicable (the kit has no antenna rules), and was still running. Its verdict, the
+timing, layout, DRC and LVS checks, and ``runs/signoff.csv`` are not available yet.
