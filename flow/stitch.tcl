@@ -226,8 +226,7 @@ foreach item $chains {
     $scan_input disconnect
     $scan_input connect $previous
     set enable [$inst findITerm SE]
-    if {[$enable getNet] ne $scan_enable} {
-      $enable disconnect
+    if {[$enable getNet] eq "NULL"} {
       $enable connect $scan_enable
     }
     set previous [[$inst findITerm QN] getNet]

@@ -23,8 +23,13 @@ latest leaves are those of the ungated branches.
 
 The final stage's slew report lists 12,763 violations, all on the scan-enable pins of scan
 flops, with slews of about 549 ns (``g_vault[15].u_port.port_flit[69]$_DFF_P_/SE`` and
-others). The pins are held at 0 by the functional constraints. Whether the figure comes from
-the constant or from a broken ``scan_en`` tree after routing has not been found yet.
+others). The cause is in the stitching stage: it connected every scan-enable pin back to the
+``scan_en`` port net, which undid the tree that placement had built and left its buffers
+without loads. In the final database ``scan_en`` again has 12,691 pins. Commit after 46787e0
+connects only an unconnected scan-enable pin. Stitching the r07 placement with that change
+gives the same 16 chains, and the pin of ``g_vault[15].u_port.port_flit[69]`` then sits on a
+28-pin net driven by a BUFx24 of the tree. The routed database of this run keeps the fault, so
+stitching, the clock tree and routing must run again.
 
 The routed GDS picture is ``runs/pictures/routed.png``. It shows the outline and the macro
 row, and no detail at that size.

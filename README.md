@@ -50,7 +50,7 @@ change, and every later commit changes only the flow, the checks and the documen
 | detailed route | no marker | 0 markers after ten router iterations (3 h 3 min at 10 threads) | a383015, r08 |
 | setup and hold, routed and extracted (own extraction, functional mode) | no negative slack | setup +11.9 ps at SS, hold +6.6 ps at FF | a383015 database, [r09](runs/r09-routed.rst) |
 | clk_core insertion, routed and extracted | 350 ps | **352.6 ps at SS, missed by 2.6 ps**; gate spread 6.5 ps, skew 57.8 ps | r09 |
-| slew on the routed database | Liberty's limits | **12,763 scan-enable pins reported at about 549 ns**, cause not found | r09 |
+| slew on the routed database | Liberty's limits | **12,763 scan-enable pins reported at about 549 ns**: stitching had undone the `scan_en` tree (fixed in the stitching script, not yet rerun) | r09 |
 | setup and hold in sign-off, every mode and corner | no negative slack | not finished | |
 | static IR drop | 2% per rail | not run yet | |
 | DRC and LVS | no error beyond a stock block's | not run yet | |
@@ -62,8 +62,8 @@ full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met, muta
 the clock trunk and trees with every clock target met on placement estimates (r07), and a global
 route without overflow that meets setup and hold after repair (r08).
 Detailed routing ends with no marker (r08), and the flow has reached GDS from committed files
-(r09). What is open: the routed clk_core insertion (2.6 ps over), the slew report on the
-scan-enable pins, the hand-off views and a finished full sign-off run. The cell count is far above the plan's
+(r09). What is open: the routed clk_core insertion (2.6 ps over), the `scan_en` tree, which
+stitching undid in this database (fixed, stitching to routing must run again), the hand-off views and a finished full sign-off run. The cell count is far above the plan's
 estimate at every output-queue depth; the design was neither padded nor cut. CI takes about
 30 minutes against an aim of 20.
 
