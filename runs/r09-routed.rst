@@ -25,7 +25,7 @@ The final stage's slew report lists 12,763 violations, all on the scan-enable pi
 flops, with slews of about 549 ns (``g_vault[15].u_port.port_flit[69]$_DFF_P_/SE`` and
 others). The cause is in the stitching stage: it connected every scan-enable pin back to the
 ``scan_en`` port net, which undid the tree that placement had built and left its buffers
-without loads. In the final database ``scan_en`` again has 12,691 pins. Commit after 46787e0
+without loads. In the final database ``scan_en`` again has 12,691 pins. Commit b8181f1
 connects only an unconnected scan-enable pin. Stitching the r07 placement with that change
 gives the same 16 chains, and the pin of ``g_vault[15].u_port.port_flit[69]`` then sits on a
 28-pin net driven by a BUFx24 of the tree. The routed database of this run keeps the fault, so
