@@ -62,7 +62,8 @@ full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met, muta
 the clock trunk and trees with every clock target met on placement estimates (r07), and a global
 route without overflow that meets setup and hold after repair (r08).
 Detailed routing ends with no marker (r08), and the flow has reached GDS from committed files
-(r09). What is open: the routed clk_core insertion (2.6 ps over), the `scan_en` tree, which
+(r09). What is open: the static IR drop (8.87% on VDD against 2%), shift-mode hold from the
+reset ports, the routed clk_core insertion (2.6 ps over), the `scan_en` tree, which
 stitching undid in this database (fixed, stitching to routing must run again), the hand-off views and a finished full sign-off run. The cell count is far above the plan's
 estimate at every output-queue depth; the design was neither padded nor cut. CI takes about
 30 minutes against an aim of 20.
