@@ -39,24 +39,22 @@ time of this record it had passed size, placement, design and structure, found a
 applicable (the kit has no antenna rules), and was still running. Its verdict, the
 timing, layout, DRC and LVS checks, and ``runs/signoff.csv`` are not available yet.
 
-First sign-off run, partial results
------------------------------------
+First sign-off run
+------------------
 
-By the end of the session the run had reported these checks (the rest, among them routing,
-drc, mutants, goals and record, had not finished)::
+``signoff run signoff/reedmace_xbar.toml -j 8 --record`` on this database took about 45
+minutes and ended::
 
-   PASS  lock, size, placement, design, structure, crossings, equiv, bench, parasitics,
-         coverage, corners, grid, lvs, macros, power, gatesim, clocks, exceptions,
-         constrained, sdc
-   N/A   frozen, rebuilt, antenna
-   FAIL  electrical   6 of 13 items passed
-   FAIL  slack        37 of 45 items passed
-   FAIL  ir           0 of 2 items passed
+   SIGNOFF FAIL reedmace_xbar (not signed off): 25 passed; failed: ir, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... wire_length_um=7.8952e+05 power_mw=145.74 period_ns=1.111
+   setup_slack_ns=0.011853 hold_slack_ns=-0.13522 timed_endpoints=60380 ...
 
-The electrical failures are the 12,725 scan-enable pins above. Slack fails only in shift
-mode, on hold from ``rst_ctl_n`` and the other reset ports to their reset synchronizers
-(-127.5 ps at SS, -86.6 ps at FF, 10 paths a corner); functional setup and hold have no
-violation at SS, TT or FF. Static drop is 8.87% on VDD (62.1 mV worst) and 5.5% on VSS
-(38.5 mV) against 2%, with the feed points on every second M9 strap at 43.2 um. Each is
-listed in ``signoff/pending``. The run was started with ``--record``, and since it did not
-finish, ``runs/signoff.csv`` was not written.
+DRC, LVS, routing, gatesim, power, mutants, goals and every logic and function check
+passed. The electrical failures are the 12,725 scan-enable pins above. Slack fails only in
+shift mode, on hold from ``rst_ctl_n`` and the other reset ports to their reset
+synchronizers (-127.5 ps at SS, -86.6 ps at FF, 10 paths a corner); functional setup and
+hold have no violation at SS, TT or FF. Static drop is 8.87% on VDD (62.1 mV worst) and 5.5%
+on VSS (38.5 mV) against 2%, with the feed points on every second M9 strap at 43.2 um. Each
+is listed in ``signoff/pending``, which was written after the run had started, so the verdict
+is FAIL rather than OPEN. The figures are in ``runs/signoff.csv``.

@@ -51,10 +51,10 @@ change, and every later commit changes only the flow, the checks and the documen
 | setup and hold, routed and extracted (own extraction, functional mode) | no negative slack | setup +11.9 ps at SS, hold +6.6 ps at FF | a383015 database, [r09](runs/r09-routed.rst) |
 | clk_core insertion, routed and extracted | 350 ps | **352.6 ps at SS, missed by 2.6 ps**; gate spread 6.5 ps, skew 57.8 ps | r09 |
 | slew on the routed database | Liberty's limits | **12,763 scan-enable pins reported at about 549 ns**: stitching had undone the `scan_en` tree (fixed in the stitching script, not yet rerun) | r09 |
-| setup and hold in sign-off, every mode and corner | no negative slack | func met at SS, TT and FF; **shift-mode hold from the reset ports -127.5 ps at SS** | r09, sign-off run (partial) |
-| static IR drop | 2% per rail | **8.87% on VDD, 5.5% on VSS, missed** (feed points at 43.2 um) | r09, sign-off run (partial) |
-| DRC and LVS | no error beyond a stock block's | LVS passes; DRC not finished | r09, sign-off run (partial) |
-| sign-off | `SIGNOFF PASS` | run on the r09 database not finished; electrical, slack and ir fail, 20 checks pass | r09 |
+| setup and hold in sign-off, every mode and corner | no negative slack | func met at SS, TT and FF; **shift-mode hold from the reset ports -127.5 ps at SS** | r09, sign-off run |
+| static IR drop | 2% per rail | **8.87% on VDD, 5.5% on VSS, missed** (feed points at 43.2 um) | r09, sign-off run |
+| DRC and LVS | no error beyond a stock block's | both pass | r09, sign-off run |
+| sign-off | `SIGNOFF PASS` | **SIGNOFF FAIL**: 25 checks pass, electrical, slack and ir fail (listed in `signoff/pending`), power 145.7 mW | r09, `runs/signoff.csv` |
 
 What is closed: the specification and review table, the Murphi models, the reference model, the
 full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met, mutants and coverage
