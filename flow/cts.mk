@@ -6,12 +6,14 @@ CTS_OPENROAD := openroad -no_init -exit -threads 6
 
 .PHONY: cts trunk-report trunk-report-ss trunk-report-ff trunk-report-selftest
 
-INPUTS_cts := $(CTS_INPUT) flow/cts.tcl constraints/func.sdc
+# Shift-mode hold is repaired on the built tree in a session of its own.
+INPUTS_cts := $(CTS_INPUT) flow/cts.tcl flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
 SETTINGS_cts := $(CTS_INPUT)
 $(STAMPS)/cts.hash: $(INPUTS_cts)
 cts: $(RESULTS)/6_cts.odb
 $(RESULTS)/6_cts.odb: $(STAMPS)/cts.hash
 	CTS_INPUT=$(CTS_INPUT) $(CTS_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+	$(CTS_OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/6_shift_hold.log
 
 # Trunk report
 # TRUNK_DB may name a later database, and TRUNK_SPEF its extracted

@@ -274,14 +274,36 @@ foreach iterm $ungated {
   }
   dict lappend groups $best $iterm
 }
+# A group of more than 400 sinks is split across its longer side into two
+# branches, because one tree over the whole group needs a level more than the
+# gated trees and set the latest clk_core arrival.
+set branch_limit 400
 set branches {}
 dict for {number sinks} $groups {
   set tap [dict get $taps [expr {$number % 4}]]
-  set branch [clock_buffer clock_branch$number $branch_master {*}[dict get $gate_point $number] $tap]
-  dict set branches $number $branch
-  foreach iterm $sinks {
-    $iterm connect $branch
+  set parts [list $sinks]
+  if {[llength $sinks] > $branch_limit} {
+    set points {}
+    foreach iterm $sinks {
+      lappend points [list {*}[pin_location $iterm] $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set points [lsort -real -index $axis $points]
+    set middle [expr {[llength $points] / 2}]
+    set parts [list [lmap point [lrange $points 0 [expr {$middle - 1}]] {lindex $point 2}] \
+      [lmap point [lrange $points $middle end] {lindex $point 2}]]
   }
+  foreach part $parts suffix [lrange {"" b} 0 [llength $parts]-1] {
+    set branch [clock_buffer clock_branch$number$suffix $branch_master {*}[dict get $gate_point $number] $tap]
+    dict set branches $number$suffix $branch
+    foreach iterm $part {
+      $iterm connect $branch
+    }
+  }
+  puts "cts: ungated group $number of [llength $sinks] sinks on [llength $parts] branches"
 }
 
 # Connect the control clock gate

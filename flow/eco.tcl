@@ -25,7 +25,11 @@ foreach corner {ss ff} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
-read_db $build/7_route.odb
+# The functional round reads the routed database and the shift round reads
+# the result of the functional one.
+set mode $::env(ECO_MODE)
+set stem [expr {$mode eq "func" ? "7_route" : "7_eco"}]
+read_db $build/$stem.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
@@ -35,26 +39,32 @@ set block [ord::get_db_block]
 if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/7_route.spef
-  puts "eco: wrote $build/7_route.spef"
+  write_spef $build/$stem.spef
+  puts "eco: wrote $build/$stem.spef"
   exit
 }
 
-read_spef -corner ss $build/7_route.spef
-read_spef -corner ff $build/7_route.spef
+read_spef -corner ss $build/$stem.spef
+read_spef -corner ff $build/$stem.spef
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
 # Measure the routed slack
+# Shift mode is judged on hold only, since its setup has nine periods of
+# margin.
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "eco: routed setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup_slack $hold_slack]
+puts [format "eco: %s mode routed setup WNS %.1f ps, hold WNS %.1f ps over SS and FF" $mode $setup_slack $hold_slack]
 report_check_types -max_slew -max_capacitance -violators
+if {$mode eq "shift"} {
+  set setup_slack 0.0
+  unset_dont_use {HB*xp67_ASAP7_75t_L}
+}
 
 # Keep a clean route
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
-  puts "eco: no violation, the routed database is kept"
+  puts "eco: no violation in $mode mode, the routed database is kept"
   write_db $build/7_eco.odb
   puts "eco: wrote $build/7_eco.odb"
   exit

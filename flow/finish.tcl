@@ -28,6 +28,35 @@ read_db $build/7_eco.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Thicken the top mesh
+# M8 and M9 carry no signals, so these straps are added after routing and
+# change neither placement nor routing. Each 21.6 um pitch gets two more VDD
+# straps and one more VSS strap. They stand 2.4 um or more from the other
+# supply, since pdngen drops a new strap that comes closer to an existing one.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid top -layer $layer -width 1.6 -pitch 21.6 -offset 10.3 -nets VDD
+  add_pdn_stripe -grid top -layer $layer -width 1.6 -pitch 21.6 -offset 15.1 -nets VSS
+  add_pdn_stripe -grid top -layer $layer -width 1.6 -pitch 21.6 -offset 19.9 -nets VDD
+}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# Count the top straps
+foreach net_name {VDD VSS} {
+  set straps 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+        incr straps
+      }
+    }
+  }
+  puts "finish: $net_name has $straps straps on M8 and M9"
+}
+
 # Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

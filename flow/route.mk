@@ -14,12 +14,15 @@ $(RESULTS)/7_route.odb: $(STAMPS)/route.hash
 
 # Timing ECO on the routed database
 # The routed wires are extracted in one session and repaired in the next.
-INPUTS_eco := $(RESULTS)/7_route.odb flow/eco.tcl constraints/func.sdc
+# A functional round is followed by a shift-mode hold round on its result.
+INPUTS_eco := $(RESULTS)/7_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/eco.hash: $(INPUTS_eco)
 eco: $(RESULTS)/7_eco.odb
 $(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash
-	ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_extract.log
-	ECO_STEP=repair $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	ECO_STEP=extract ECO_MODE=func $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_extract.log
+	ECO_STEP=repair ECO_MODE=func $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	ECO_STEP=extract ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_shift_extract.log
+	ECO_STEP=repair ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_shift.log
 
 # Supplies, DEF, netlist and parasitics
 INPUTS_finish := $(RESULTS)/7_eco.odb flow/finish.tcl constraints/func.sdc

@@ -46,8 +46,9 @@ signoff-item-trunk-report-ff: trunk-report-ff
 signoff-item-scan-shift: scan-shift
 
 # Supply feed points for the drop analysis
-# The generated table is committed, so that sign-off reads it without a build.
-power-sources: $(RESULTS)/3_pdn.odb scripts/power_sources.tcl
+# The points lie on the final M9 straps. The generated table is committed, so
+# that sign-off reads it without a build.
+power-sources: $(RESULTS)/8_final.odb scripts/power_sources.tcl
 	$(CHECKS_OPENROAD) scripts/power_sources.tcl
 
 # Four-state reset check

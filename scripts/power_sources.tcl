@@ -8,17 +8,35 @@ set output signoff/power_sources.toml
 if {[info exists ::env(SOURCES_TOML)]} {
   set output $::env(SOURCES_TOML)
 }
-read_db $build/3_pdn.odb
+set input $build/8_final.odb
+if {[info exists ::env(SOURCES_DB)]} {
+  set input $::env(SOURCES_DB)
+}
+read_db $input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Parent grid
-# The parent lands on the block at a 43.2 um pitch in both directions, which
-# is every second M9 strap of each supply.
+# The parent lands on the block at a 43.2 um pitch in both directions. Its
+# lattice is centred on the core, so that no edge is more than half a pitch
+# from a feed point, and each point goes to the nearest M9 strap of its
+# supply.
 set parent_pitch 43.2
 set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+proc lattice {low high pitch} {
+  set count [expr {max(1, int(floor(($high - $low) / $pitch)))}]
+  set step [expr {($high - $low) / $count}]
+  set points {}
+  for {set point 0} {$point < $count} {incr point} {
+    lappend points [expr {$low + ($point + 0.5) * $step}]
+  }
+  return $points
+}
 
 # Find the M9 straps of each supply
 set lines {}
@@ -37,21 +55,22 @@ foreach net_name {VDD VSS} {
     error "power_sources: $net_name has [llength $straps] M9 straps"
   }
 
-  # Take every second strap, and points on it at the parent pitch
+  # Take the strap nearest each lattice column, and points on it
   set points {}
-  set index 0
-  foreach strap $straps {
-    lassign $strap x y0 y1
-    if {$index % 2 == 0} {
-      set count [expr {max(1, int(floor(($core_y1 - $core_y0) / $parent_pitch)))}]
-      set step [expr {($core_y1 - $core_y0) / $count}]
-      for {set point 0} {$point < $count} {incr point} {
-        set y [expr {$core_y0 + ($point + 0.5) * $step}]
-        if {$y < $y0 || $y > $y1} continue
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+  foreach column [lattice $core_x0 $core_x1 $parent_pitch] {
+    set best ""
+    foreach strap $straps {
+      set distance [expr {abs([lindex $strap 0] - $column)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best $strap
+        set nearest $distance
       }
     }
-    incr index
+    lassign $best x y0 y1
+    foreach y [lattice $core_y0 $core_y1 $parent_pitch] {
+      if {$y < $y0 || $y > $y1} continue
+      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    }
   }
   puts "power_sources: $net_name has [llength $straps] M9 straps and [llength $points] feed points"
   lappend lines "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"

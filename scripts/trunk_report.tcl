@@ -113,8 +113,8 @@ foreach inst [$block getInsts] {
     dict set gates G[expr {$index + 4}] $inst
   } elseif {[regexp {u_gate_ctl\.u_icg$} $name]} {
     set ctl_gate $inst
-  } elseif {[regexp {^clock_branch(\d)$} $name -> index]} {
-    dict set branches B$index $inst
+  } elseif {[regexp {^clock_branch(\d)(b?)$} $name -> index suffix]} {
+    dict set branches B$index$suffix $inst
   }
 }
 puts "trunk: [dict size $gates] regional gates, [dict size $branches] ungated branches"
