@@ -47,6 +47,28 @@ if {$step eq "extract"} {
 read_spef -corner ss $build/$stem.spef
 read_spef -corner ff $build/$stem.spef
 set clock_tree_built 1
+
+# List the pins of tight functional paths
+# Shift-mode hold buffers must stay off these pins. A crossing shares its
+# capture pin with paths inside clk_core (head_len into head_length), and a
+# buffer there cost 134 ps of functional setup after the clock tree.
+set critical_file $build/${stem}_critical.txt
+if {$step eq "critical"} {
+  read_sdc constraints/func.sdc
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -slack_max 50 -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      dict set pins [get_full_name [get_property $point pin]] 1
+    }
+  }
+  set channel [open $critical_file w]
+  puts $channel [join [dict keys $pins] \n]
+  close $channel
+  puts "eco: [dict size $pins] pins on functional paths within 50 ps, written to $critical_file"
+  exit
+}
+
 read_sdc constraints/$mode.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
@@ -77,13 +99,74 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted parasitics
+# The incremental global route keeps the routing stage's layers and
+# adjustments.
 remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 if {$setup_slack < 0.0} {
   repair_timing -setup -skip_pin_swap
 }
-if {[sta::worst_slack_cmd min] < 0.0} {
+if {$mode eq "func" && [sta::worst_slack_cmd min] < 0.0} {
   repair_timing -hold -hold_margin 5
+}
+
+# Repair shift-mode hold off the tight functional paths
+# The nets of those paths are held while the repair runs. An endpoint that
+# then still fails gets delay cells in front of the first pin of its path
+# that no tight functional path uses.
+if {$mode eq "shift"} {
+  set critical {}
+  set channel [open $critical_file]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set critical $name 1
+    }
+  }
+  close $channel
+  set held {}
+  dict for {name flag} $critical {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set inst [get_cells -of_objects $pin]
+    dict set held [get_full_name $inst] $inst
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set held net:[get_full_name $net] $net
+    }
+  }
+  puts "eco: [dict size $held] cells and nets of tight functional paths held"
+  set_dont_touch [dict values $held]
+  repair_timing -hold -hold_margin 5
+  unset_dont_touch [dict values $held]
+
+  set delay_cells 0
+  foreach end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    set end_pin [get_property $end endpoint]
+    for {set step_count 0} {$step_count < 8} {incr step_count} {
+      set path [lindex [find_timing_paths -to $end_pin -path_delay min] 0]
+      if {[get_property $path slack] >= 5.0} break
+      set target ""
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input" && ![dict exists $critical [get_full_name $pin]]} {
+          set target $pin
+          break
+        }
+      }
+      if {$target eq ""} break
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets -of_objects $target] \
+        -load_pins [list $target]
+      incr delay_cells
+    }
+  }
+  puts "eco: $delay_cells delay cells on shift-mode hold paths"
 }
 
 # Legalize only new and resized cells
@@ -121,7 +204,7 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 check_placement
 
 # Refill and route in detail

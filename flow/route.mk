@@ -22,6 +22,7 @@ $(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash
 	ECO_STEP=extract ECO_MODE=func $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_extract.log
 	ECO_STEP=repair ECO_MODE=func $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 	ECO_STEP=extract ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_shift_extract.log
+	ECO_STEP=critical ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_critical.log
 	ECO_STEP=repair ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_shift.log
 
 # Supplies, DEF, netlist and parasitics
