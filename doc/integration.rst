@@ -90,9 +90,10 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, on an M8 and M9 mesh. It is fed at points on
-its M9 straps that lie at the pitch of the parent grid (43.2 um, every second M9 strap of
-each supply), and the parent must land its grid on those points. The block's static drop is held within 2% on each rail. This is
-the block's share of the supply's drop, because the parent's grid drop adds to it, and
+its M9 straps at the pitch of the parent grid: the parent's straps are taken to cross every
+M9 strap at a 43.2 um pitch, at the rows listed in `signoff/power_sources.toml`, and the
+parent must connect at each of those crossings. The block's static drop must stay within
+2% on each rail. This is the block's share of the supply's drop, because the parent's grid drop adds to it, and
 the parent must keep its own share so that the sum meets the chip budget.
 
 

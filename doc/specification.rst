@@ -252,7 +252,9 @@ input flops are not gated. Their leaf trees start from trunk points of the same 
 as the gates' inputs (an H-tree endpoint, or a matched delay for the allocator at the
 centre), and pass a buffer matched to the gate, so gated and ungated leaves arrive
 together. Without this the allocator's leaves arrived about 110 ps before the gated
-leaves. The gated flops are the vault ports and the read sides without their
+leaves. An ungated group of more than 400 flops is split across its longer side into two
+branches, each with its own buffer, because one tree over about 800 flops needed a level
+more than the gated trees and set the latest ``clk_core`` arrival. The gated flops are the vault ports and the read sides without their
 synchronizers, about 5,500 of about 7,600 ``clk_core`` flops (72%, estimated at
 ``OQ_DEPTH`` = 1).
 
@@ -326,6 +328,15 @@ its test enable, and each reset synchronizer is bypassed to its pin. The 16 chai
 within one clock domain, hold at most 1,200 flops each, are stitched in placement
 order, and never end on a synchronizer's first stage. Synchronizer flops are left out of
 the chains.
+
+Because one clock then reaches every domain, the paths between domains, and from the
+reset pins through the bypass, are timed for hold in shift mode. The ``clk_core`` tree
+has about 330 ps of insertion and the link trees about 180 ps, so these paths need up to
+about 140 ps of delay at the fast corner. After the clock tree, hold is repaired on the
+shift constraints alone, and the functional repair at global route then recovers setup.
+On the routed database, the shift round of the ECO holds the cells and nets of every
+functional path within 50 ps of its limit, because a crossing shares its capture flop
+with paths inside ``clk_core``.
 
 
 Floorplan
@@ -418,11 +429,14 @@ Signal routing uses M1 to M7.
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh at a 21.6 um
-pitch. The supply is fed at points on the M9 straps at the pitch of the parent grid, and
-those points are given to sign-off as the power sources. The parent grid is taken to land
-at a 43.2 um pitch in both directions, which is every second M9 strap of each supply, with
-three points on each such strap. Static drop must stay within 2% on VDD and on VSS,
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps at a 21.6 um pitch and an M8
+and M9 mesh. The mesh has three VDD straps and two VSS straps in each 21.6 um pitch, all
+1.6 um wide. The extra straps (two VDD, one VSS) are added after routing, because no signal
+uses M8 or M9. The supply is fed at points on the M9 straps at the pitch of the parent
+grid, and those points are given to sign-off as the power sources. The parent's supply
+straps are taken to cross the block's M9 straps at a 43.2 um pitch, so every M9 strap has
+a point at each crossing, three along the core's height with the rows centred on it.
+Static drop must stay within 2% on VDD and on VSS,
 which is 14 mV at the typical 0.7 V. This is the block's share, because the parent's
 grid drop adds to it.
 
