@@ -52,8 +52,11 @@ minutes and ended::
 
 DRC, LVS, routing, gatesim, power, mutants, goals and every logic and function check
 passed. The electrical failures are the 12,725 scan-enable pins above. Slack fails only in
-shift mode, on hold from ``rst_ctl_n`` and the other reset ports to their reset
-synchronizers (-127.5 ps at SS, -86.6 ps at FF, 10 paths a corner); functional setup and
+shift mode: hold on 386 of 28,021 endpoints at SS (421 at TT, 548 at FF), the worst
+-135.2 ps from ``g_link[0].u_ingress.commit_gray[16]`` to the synchronizer
+``g_link[0].u_read.u_commit_sync.meta[16]``, removal from ``rst_ctl_n`` to its reset
+synchronizer (-127.5 ps at SS, 6 of 12 endpoints), and output hold on ``lnk0_credit`` at
+TT and FF (-22.9 ps at worst). Functional setup and
 hold have no violation at SS, TT or FF. Static drop is 8.87% on VDD (62.1 mV worst) and 5.5%
 on VSS (38.5 mV) against 2%, with the feed points on every second M9 strap at 43.2 um. Each
 is listed in ``signoff/pending``, which was written after the run had started, so the verdict

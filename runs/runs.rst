@@ -108,3 +108,14 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - 0 router markers
      - ``-``
      - r09-routed.rst
+   * - r10
+     - f51f523 (to detailed route), 68513d6 (ECO and final)
+     - split branches, shift-mode hold, routed, ECO stopped, final database with the
+       thickened mesh, GDS and a sign-off run
+     - -3.6 (own extraction, one endpoint)
+     - -3.6
+     - +6.6 (FF)
+     - 0
+     - 0 router violations
+     - 17,947
+     - r10-shift-hold-mesh.rst
