@@ -17,14 +17,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Parent grid
-# The parent lands on the block at a 43.2 um pitch in both directions. Its
-# lattice is centred on the core, so that no edge is more than half a pitch
-# from a feed point, and each point goes to the nearest M9 strap of its
-# supply.
+# The parent's supply straps cross the block's M9 straps at a 43.2 um pitch,
+# and each crossing is a feed point. Its rows are centred on the core, so
+# that neither edge is more than half a pitch from a point.
 set parent_pitch 43.2
 set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
@@ -55,18 +52,10 @@ foreach net_name {VDD VSS} {
     error "power_sources: $net_name has [llength $straps] M9 straps"
   }
 
-  # Take the strap nearest each lattice column, and points on it
+  # Put points on every strap at the parent rows
   set points {}
-  foreach column [lattice $core_x0 $core_x1 $parent_pitch] {
-    set best ""
-    foreach strap $straps {
-      set distance [expr {abs([lindex $strap 0] - $column)}]
-      if {$best eq "" || $distance < $nearest} {
-        set best $strap
-        set nearest $distance
-      }
-    }
-    lassign $best x y0 y1
+  foreach strap $straps {
+    lassign $strap x y0 y1
     foreach y [lattice $core_y0 $core_y1 $parent_pitch] {
       if {$y < $y0 || $y > $y1} continue
       lappend points [format {["M9", %.3f, %.3f]} $x $y]
