@@ -194,6 +194,16 @@ removal from ``rst_ctl_n`` by 50.9 ps. The repair after the clock tree had left 
 at +19.8 ps on estimates, so routing moved those paths by up to 140 ps, which is not
 explained yet. Static drop is 3.04% on VDD and 3.38% on VSS.
 
+The shift-mode misses are not explained yet. On the database after the global-route
+repair, with placement estimates and the shift constraints, hold was +3.1 ps over SS and
+FF; sign-off reads the extracted routing.
+
 The electrical row of ``signoff/pending`` was written after this run had started, so the
-run was repeated with ``-j 6 --out build/signoff2/reedmace_xbar --record`` on the same
-database, with every miss listed.
+run was repeated on the same database with every miss listed. A repeat with ``-j 6`` beside
+the first run and ``make views`` was ended by the kernel's out-of-memory killer (a 15 GB
+process) after 8 of its checks. It was started again alone with ``-j 8 --record``. That run took 42 minutes and ended::
+
+   SIGNOFF OPEN reedmace_xbar (not signed off): 25 passed; open: ir, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are the same as the first run's and are in ``runs/signoff.csv``.

@@ -53,12 +53,13 @@ change, and every later commit changes only the flow, the checks and the documen
 | static IR drop | 2% per rail | **3.04% on VDD (21.3 mV) and 3.38% on VSS (23.7 mV), missed** (r09: 8.87% and 5.50%); feed points on every M9 strap at the 43.2 um parent rows | r10, sign-off run |
 | DRC and LVS | no error beyond a stock block's | both pass, with the thickened M8 and M9 mesh | r10, sign-off run |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes | all eleven files written from the final database, each corner in a session of its own | r10, `make views` |
-| sign-off | `SIGNOFF PASS` | **SIGNOFF FAIL**: 25 checks pass; electrical fails; ir and slack open (listed in `signoff/pending`); power 145.9 mW | r10, `runs/signoff.csv` |
+| sign-off | `SIGNOFF PASS` | **SIGNOFF OPEN**: 25 checks pass; electrical, ir and slack open, each listed in `signoff/pending`; power 145.9 mW (a first run, before the electrical row was listed, ended FAIL) | r10, `runs/signoff.csv` |
 
 What is closed: the specification and review table, the Murphi models, the reference model, the
 full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met, mutants and coverage
-(in CI), the constraints of both modes, the flow from synthesis to GDS from committed files,
-every clock target on the routed and extracted database (r10), the `scan_en` tree, a
+(in CI), the constraints of both modes, the flow from synthesis to GDS from committed files
+(r09; in r10 the ECO stage was stopped and the routed database passed on by hand), the
+hand-off views, every clock target on the routed and extracted database (r10), the `scan_en` tree, a
 detailed route with no violation, DRC and LVS, and the project's own checks (scan shift,
 four-state, SLVT, floorplan, trunk report) with their self-tests on broken inputs.
 What is open: functional setup (-3.6 ps on one endpoint), because the ECO stage's detailed
