@@ -334,6 +334,8 @@ reset pins through the bypass, are timed for hold in shift mode. The ``clk_core`
 has about 330 ps of insertion and the link trees about 180 ps, so these paths need up to
 about 140 ps of delay at the fast corner. After the clock tree, hold is repaired on the
 shift constraints alone, and the functional repair at global route then recovers setup.
+The repair leaves ``scan_en`` free, because a clock gate whose test enable is held at 1
+passes no clock edge in OpenSTA, and the gated registers would then go untimed.
 On the routed database, the shift round of the ECO holds the cells and nets of every
 functional path within 50 ps of its limit, because a crossing shares its capture flop
 with paths inside ``clk_core``.

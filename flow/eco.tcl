@@ -70,6 +70,10 @@ if {$step eq "critical"} {
 }
 
 read_sdc constraints/$mode.sdc
+if {$mode eq "shift"} {
+  # Free scan_en, as in shift_hold.tcl, so that the gated registers are timed
+  unset_case_analysis [get_ports scan_en]
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
 # Measure the routed slack

@@ -39,8 +39,15 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
+# Leave scan_en free
+# An ICG whose test enable is held at 1 passes no clock edge in OpenSTA, so
+# with the case analysis of the shift constraints every gated register
+# (clk_ctl and the regional gates) would be untimed here. Sign-off times
+# them. With scan_en free, the gates pass the clock and the scan and data
+# inputs of the flops are both timed.
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

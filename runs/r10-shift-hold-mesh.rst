@@ -194,9 +194,22 @@ removal from ``rst_ctl_n`` by 50.9 ps. The repair after the clock tree had left 
 at +19.8 ps on estimates, so routing moved those paths by up to 140 ps, which is not
 explained yet. Static drop is 3.04% on VDD and 3.38% on VSS.
 
-The shift-mode misses are not explained yet. On the database after the global-route
-repair, with placement estimates and the shift constraints, hold was +3.1 ps over SS and
-FF; sign-off reads the extracted routing.
+The shift-mode misses come from the flow's own timing, not from routing. The shift
+constraints hold ``scan_en`` at 1, and an ICG whose test enable is held at 1 passes no
+clock edge in OpenSTA, so every register behind a gate (``clk_ctl`` and the regional
+gates) was untimed in the hold repair after the clock tree. Sign-off times them. The worst
+path has no delay cell at all: ``g_link[0].u_ingress.error_flags[2]`` launches at 194.5 ps
+on the link tree, and ``u_ctl_regs.u_link_error_sync.meta[2]`` captures at 364.7 ps behind
+the ``clk_ctl`` gate. On the database after the global-route repair, with placement
+estimates, shift hold read +3.1 ps with ``scan_en`` held and -109.4 ps on that path with
+``scan_en`` left free. ``flow/shift_hold.tcl`` and the shift round of the ECO stage now
+leave ``scan_en`` free; the routed database of this run predates that change. Run on the
+repaired clock-tree database of the previous session, the changed stage found the gated
+paths and repaired them on estimates::
+
+   shift_hold: shift setup WNS 6103.9 ps, hold WNS -106.7 ps over SS and FF
+   [INFO RSZ-0032] Inserted 3509 hold buffers.
+   shift_hold_repaired: shift setup WNS 6103.9 ps, hold WNS 19.4 ps over SS and FF
 
 The electrical row of ``signoff/pending`` was written after this run had started, so the
 run was repeated on the same database with every miss listed. A repeat with ``-j 6`` beside

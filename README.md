@@ -64,8 +64,9 @@ detailed route with no violation, DRC and LVS, and the project's own checks (sca
 four-state, SLVT, floorplan, trunk report) with their self-tests on broken inputs.
 What is open: functional setup (-3.6 ps on one endpoint), because the ECO stage's detailed
 route takes about 25 minutes an iteration over the whole block and was stopped; shift-mode
-hold from the crossings and the reset pins, which the repair after the clock tree did not
-hold through routing; slew on a few scan and logic inputs and the missing `scan_clk` port
+hold from the crossings into gated domains and the reset pins, which the repair after the
+clock tree did not see, because with `scan_en` held at 1 OpenSTA passes no edge through a
+clock gate (the scripts now leave `scan_en` free; this database predates that); slew on a few scan and logic inputs and the missing `scan_clk` port
 buffer; and the static IR drop, which needs denser M7 straps and so a new grid before
 placement (M7 straps at 5.4 um read 1.99% in a trial). Each stands in `signoff/pending`.
 The cell count is far above the plan's estimate at every output-queue depth; the design was
