@@ -40,20 +40,24 @@ set group_width [expr {4 * $macro_width + 2 * $channel + 2 * $halo}]
 set row_min_width [expr {4 * ($group_width + 2 * $halo)}]
 
 # Outline
-# The core is 2:1 at 46% of cells and macros, and never narrower than the
-# macro row.
-set utilization 0.46
+# The outline is frozen at 266.436 x 134.730 um, the figure derived at RTL
+# freeze: 46% of cells (scan flops counted) and macros, 2:1, never narrower
+# than the macro row. The derivation is printed beside it for comparison.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {max(sqrt(2.0 * $core_area), $row_min_width)}]
-set core_width [expr {ceil($core_width / (4 * $site_width)) * 4 * $site_width}]
-set core_height [expr {ceil($core_width / 2.0 / $row_height) * $row_height}]
 set margin 1.35
+set core_width 263.736
+set core_height 132.03
+set derived_width [expr {max(sqrt(2.0 * ($cell_area + $macro_area) / 0.46), $row_min_width)}]
+if {$core_width < $row_min_width} {
+  error "floorplan: frozen core width $core_width um is narrower than the macro row ($row_min_width um)"
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: core %.2f x %.2f um, macro row needs %.2f um" \
-  $core_width $core_height $row_min_width]
+puts [format "floorplan: core %.3f x %.3f um (frozen), die %.3f x %.3f um, derived width %.2f um, macro row needs %.2f um" \
+  $core_width $core_height $die_width $die_height $derived_width $row_min_width]
+puts [format "floorplan: utilization of cells and macros %.1f%%" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -85,3 +85,8 @@ min = 1000
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 16
+
+# outline at RTL freeze: 266.436 x 134.730 um, 2:1 with the vault edge long, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35900
