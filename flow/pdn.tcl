@@ -11,14 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that
-# carries the block pins. M6 and M8 both run east and west, so sparse M7
-# straps at the mesh pitch join them and leave most of M7 to signals.
+# carries the block pins. M7 straps at the M6 pitch bring the current down
+# from the mesh, so that no M6 strap carries it more than 2.7 um sideways.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
 
@@ -42,6 +42,15 @@ add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 
 pdngen
+
+# Channel straps
+# A macro's halo cuts the core M5 straps at its edges, so a channel between
+# macros keeps one strap of each supply for 8.6 um of rows, and its rails
+# and strap carry twice the current that they carry elsewhere. Each channel
+# gets copies of its strap, with their vias, at 2.7 um steps over the height
+# of the macro row, as the macros' own grid has.
+source flow/channel_straps.tcl
+add_channel_straps 1.08 2.7 0.5
 
 write_db $build/3_pdn.odb
 puts "pdn: wrote $build/3_pdn.odb"
