@@ -540,11 +540,13 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # Repair setup at SS
-# SLVT cells are allowed here only, for the paths that need them.
+# SLVT cells are allowed here only, for the paths that need them. The
+# margin keeps the routed and extracted slack clear of zero, since real
+# wires replace the estimates at global route.
 set cells_before [llength [$block getInsts]]
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 set_dont_use {*_ASAP7_75t_SL}
 
 # Repair hold at FF

@@ -17,7 +17,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Buffer the ports
+# buffer_ports leaves out inputs under case analysis, and the functional
+# constraints hold scan_clk at 0, so its buffer is inserted by name.
 buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_clk \
+  -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 
 # Place
 # A density of 55% holds every band under the plan's limit.
@@ -77,12 +81,13 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
 # Buffer long nets and fix slew as the placed netlist needs
-# The functional constraints hold scan_en at 0, and repair leaves a constant
-# net alone, so the case is lifted here to give its 12,700 loads a tree.
+# The functional constraints hold scan_en and scan_clk at 0, and repair
+# leaves a constant net alone, so the case is lifted here to give scan_en's
+# 12,700 loads a tree and scan_clk's wire to the root multiplexers repeaters.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_clk}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_clk}]
 
 # Connect the new buffers to the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

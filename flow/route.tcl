@@ -110,9 +110,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Repair timing with margin
+# The setup margin covers detailed routing and extraction, which moved the
+# worst path by 5 ps after the global-route repair. Slew is repaired again
+# after hold, since hold buffers can drive long wires.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10
+repair_design
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
