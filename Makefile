@@ -61,7 +61,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
-INPUTS_pdn := $(RESULTS)/2_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)
+INPUTS_pdn := $(RESULTS)/2_floorplan.odb flow/pdn.tcl flow/channel_straps.tcl $(STAGE_COMMON)
 $(STAMPS)/pdn.hash: $(INPUTS_pdn)
 pdn: $(RESULTS)/3_pdn.odb
 $(RESULTS)/3_pdn.odb: $(STAMPS)/pdn.hash
@@ -85,9 +85,14 @@ report-place: $(RESULTS)/5_place.odb
 
 # CI flow
 # Synthesis through global placement, then the constraint, macro and supply
-# checks on the placed database.
+# checks on the placed database. ci-checks reads that database without a
+# rebuild, so that CI can run it beside the other checks of the placed design.
+.PHONY: ci-checks
 ci-flow: $(RESULTS)/5_place.odb
-	$(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
+	$(MAKE) --no-print-directory ci-checks
+
+ci-checks:
+	openroad -no_init -exit -threads 2 flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
 
 # Floorplan and scan check
 check-floorplan: $(RESULTS)/5_place.odb
