@@ -344,66 +344,69 @@ with paths inside ``clk_core``.
 Floorplan
 ---------
 
-The outline is 2:1 with the vault edge long, and it is fixed at RTL freeze. The plan
-took about 8,200 um\ :sup:`2` of cells with scan flops and 4,494 um\ :sup:`2` of
-macros (16 x 8.36 x 33.6 um), 12,700 um\ :sup:`2` in all. At the starting utilization
-of 46% the core needs 27,600 um\ :sup:`2`, which at 2:1 is about 236 x 118 um. The
-band and pin figures below are derived from this outline.
+The outline is 2:1 with the vault edge long, and it was fixed at RTL freeze. The first
+synthesis gave 11,503 um\ :sup:`2` of cells with every flop counted as its scan twin,
+and the macros take 4,494 um\ :sup:`2` (16 x 8.36 x 33.6 um), 15,997 um\ :sup:`2` in
+all. At the starting utilization of 46% the core needs 34,776 um\ :sup:`2`, which at
+2:1 is 263.7 x 131.9 um. Rounded up to four sites in width and whole rows in height, the
+core is 263.736 x 132.030 um, and with a margin of 1.35 um all round the die is
+266.436 x 134.730 um (35,897 um\ :sup:`2`). The floorplan script now holds these figures
+fixed, so the outline no longer moves with the synthesized area, and it prints the
+derived width beside them. The plan's first estimate, about 8,200 um\ :sup:`2` of cells
+and a core of 236 x 118 um, came before synthesis and is superseded.
 
-The first synthesis needs more area than this (see `Sizes`_), even before the scan
-swap. At the same utilization the outline grows to at least 260 x 130 um, so the flow
-derives the outline from the synthesized area. The band figures below are not yet
-recomputed for it.
-
-Bands run with the data flow from south to north. Each band is sized from its own cell
-and macro area, and none is planned above about 55%. The figures count a scan flop as
-0.36 um\ :sup:`2` (``SDFHx1``) and a logic cell as about 0.1 um\ :sup:`2`.
+Bands run with the data flow from south to north. Each band was planned from its own
+cell and macro area at about 55% at most. The table gives the bands of the fixed outline
+with the cell area that the stitched placement of run r10 put in each (scan flops,
+repair buffers and port buffers included, taps left out). Utilization is over the area
+that macros and their halos leave free.
 
 .. list-table:: Bands
    :header-rows: 1
    :widths: 14 44 14 14 14
 
-   * - band (um from south)
+   * - band (um from the core's south edge)
      - contents
-     - content (um\ :sup:`2`)
-     - area (um\ :sup:`2`)
+     - cells (um\ :sup:`2`)
+     - free area (um\ :sup:`2`)
      - utilization
-   * - 0 to 21
+   * - 0 to 24.3
      - Link ingress: input registers at their pins, decode, SRAM write stage,
        head-length stores, credit logic. ``clk_core`` pin at the west end.
-     - 2,740
-     - 4,956
-     - 55%
-   * - 21 to 57
-     - The 16 macros in one row, read control in the channels between them
-     - 4,600
-     - 8,496
+     - 2,637
+     - 6,410
+     - 41%
+   * - 24.3 to 60.1
+     - The 16 macros in one row with their halos, read control and macro input buffers
+       in the channels between them
+     - 443
+     - 3,412
+     - 13%
+   * - 60.1 to 80.1
+     - Allocator and pools at the centre, the four read sides pressed into 20 um above
+       their macros, each vault's crossbar multiplexer under its column
+     - 2,829
+     - 5,275
      - 54%
-   * - 57 to 77
-     - Allocator and pools at the centre, the four read sides above their macros,
-       each vault's crossbar multiplexer under its column
-     - 2,190
-     - 4,720
-     - 46%
-   * - 77 to 118
+   * - 80.1 to 132.0
      - 16 vault columns in vault order with crossbar registers and queue entries,
        the last entry and the credit input flop at the north pins
-     - 2,720
-     - 9,676
-     - 28%
+     - 6,338
+     - 13,705
+     - 46%
    * - west edge
      - ``ctl_regs``, packet counters, the ``clk_ctl`` gate and ``ctl_phase``,
        AXI4-Lite and scan pins
-     - 420
+     - counted in the bands above
      -
      -
 
 The vault band is the emptiest, because its needs are set by wiring: about 2,100 pins
-on the north edge and a 131-bit feed into every column. Each column is 236 / 16 =
-14.75 um wide.
+on the north edge and a 131-bit feed into every column. Each column is 263.7 / 16 =
+16.5 um wide.
 
 Each link's four macros stand upright above its port in two mirrored pairs, whose pin
-edges face a common channel. They take 33.4 um of the 59 um under each port. Macros get
+edges face a common channel. They take 33.4 um of the 65.9 um under each port. Macros get
 a halo for pin access, and the pin channels get soft placement blockages so that the
 placer does not fill their mouths. The four 131-bit read-data buses run east and west
 on M6 and M7, mostly over the macro row. The macros block only M1 to M4, and the centre
@@ -431,16 +434,91 @@ Signal routing uses M1 to M7.
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps at a 21.6 um pitch and an M8
-and M9 mesh. The mesh has three VDD straps and two VSS straps in each 21.6 um pitch, all
-1.6 um wide. The extra straps (two VDD, one VSS) are added after routing, because no signal
-uses M8 or M9. The supply is fed at points on the M9 straps at the pitch of the parent
-grid, and those points are given to sign-off as the power sources. The parent's supply
-straps are taken to cross the block's M9 straps at a 43.2 um pitch, so every M9 strap has
-a point at each crossing, three along the core's height with the rows centred on it.
-Static drop must stay within 2% on VDD and on VSS,
-which is 14 mV at the typical 0.7 V. This is the block's share, because the parent's
-grid drop adds to it.
+The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 that
+carries the block's supply pins. Every pitch below is for one pair of straps, VDD and
+VSS side by side.
+
+.. list-table:: Supply grid
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - note
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - every gap between macros also gets copies of its strap at 2.7 um over the
+       macro row
+   * - M5 over macros
+     - 0.12
+     - 2.7
+     - the macros' own grid, from their M4 rails up to M6
+   * - M6
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - 0.288
+     - 5.4
+     - about 12 of the 84 M7 tracks in each pitch
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - three VDD and two VSS straps in each pitch, two VDD and one VSS of them
+       added after routing, because no signal uses M8 or M9
+
+The supply is fed at points on the M9 straps at the pitch of the parent grid, and those
+points are given to sign-off as the power sources. The parent's supply straps are taken
+to cross the block's M9 straps at a 43.2 um pitch, so every M9 strap has a point at each
+crossing, three along the core's height with the rows centred on it (108 VDD and 75 VSS
+points). Static drop must stay within 2% on VDD and on VSS, which is 14 mV at the
+typical 0.7 V. This is the block's share, because the parent's grid drop adds to it.
+
+The drop is estimated level by level from the average current. At 146 mW (run r10) the
+block draws 208 mA over 34,800 um\ :sup:`2` of core, or 6.0 uA per um\ :sup:`2`.
+
+.. list-table:: Drop by level at the average current
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - level
+     - path
+     - drop (mV)
+   * - rails
+     - M1 and M2 in parallel, 28 ohm per um, 5.4 um between straps
+     - 0.3
+   * - M2 to M5 vias
+     - three single cuts, 46 ohm, 17 uA at each crossing
+     - 0.8
+   * - M5 straps
+     - 3.9 ohm per um, 5.4 um between M6 straps
+     - 0.5
+   * - M5 to M6 vias
+     - about 6 ohm, 175 uA at each crossing
+     - 1.0
+   * - M8 and M9 mesh
+     - 0.25 ohm per um on M9, 43.2 um between feed points
+     - 2.6
+   * - sum
+     -
+     - about 5
+
+The current is not even, and the rest of the limit is for its peaks. The macros draw
+2.5 mW each in a block of 8.4 x 33.6 um, which is twice the average density, and the
+channels between them hold the macro input buffers and the macros' clock buffers. With
+M7 straps at 21.6 um, an M6 strap carried the current up to 10.8 um sideways, and with
+one M5 strap in an 8.6 um channel the rails and that strap carried twice their share.
+The sign-off drop with that grid was 3.04% on VDD and 3.38% on VSS (run r10). On the
+routing of run r10 with the present grid rebuilt under it, sign-off read 1.53% on VDD
+and 1.78% on VSS, both at the centre of a macro, where its current enters the grid. The
+average drop was 3.2 mV on VDD and 2.4 mV on VSS. The worst points are on VSS, because it
+has two mesh straps in each pitch to the three of VDD.
 
 The macros draw 2.5 mW each, 40 mW in all, or about 57 mA at 0.7 V concentrated in the
 macro row. The logic's power comes from the sign-off power run on the testbench's
