@@ -33,8 +33,9 @@ set block [ord::get_db_block]
 # change neither placement nor routing. Each 21.6 um pitch gets two more VDD
 # straps and one more VSS strap. They stand 2.4 um or more from the other
 # supply, since pdngen drops a new strap that comes closer to an existing one.
+# Every M9 strap is a supply pin, so the LEF view shows all 36 VDD and 25 VSS.
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 foreach layer {M8 M9} {
   add_pdn_stripe -grid top -layer $layer -width 1.6 -pitch 21.6 -offset 10.3 -nets VDD
   add_pdn_stripe -grid top -layer $layer -width 1.6 -pitch 21.6 -offset 15.1 -nets VSS
