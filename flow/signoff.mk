@@ -33,7 +33,7 @@ signoff: signoff-build
 # Sign-off command
 # Only SIGNOFF PASS counts, so an OPEN verdict with pending rows fails here.
 signoff-item-signoff:
-	signoff run signoff/reedmace_xbar.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/command \
+	signoff run signoff/reedmace_xbar.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/command \
 	  > $(SIGNOFF_OUT)/command.log 2>&1 || true
 	tail -3 $(SIGNOFF_OUT)/command.log
 	tail -1 $(SIGNOFF_OUT)/command.log | grep -q "^SIGNOFF PASS"
