@@ -437,21 +437,24 @@ flits matched to it less the credits it has returned. It follows these rules:
 * While the core is in reset the vault holds no slot, so the pool loads INIT_CREDITS in
   each cycle. Because INIT_CREDITS is itself reset with the core, the pools start from
   its reset value. Credits presented while the core is in reset are ignored.
-* A new INIT_CREDITS applies to every pool from the next core edge. The pool is then the
-  new value less the slots held, or 0 when the new value is smaller. Write INIT_CREDITS
-  with traffic stopped and every credit returned, so that the vault controllers and the
-  pools agree on the queue depth.
+* A new INIT_CREDITS applies to every pool from the core edge after the write takes
+  effect. The pool is then the new value less the slots held, or 0 while the vault holds
+  more slots than the new value. Write INIT_CREDITS with traffic stopped and every
+  credit returned, so that the vault controllers and the pools agree on the queue depth.
 * The pool gains one for each core cycle in which ``vaultv_credit`` was high. The credit
   is sampled by a flop at the pin, and a credit presented in cycle n is added at edge
   n + 2.
 * The pool loses the length of a packet at the edge that ends the cycle in which the
   packet is matched, which is the edge that loads the match register.
-* A credit and a match in the same cycle both apply.
+* A credit added at the edge that charges a match also applies, so at that edge the pool
+  changes by one less than the packet's length. Two credits in consecutive cycles can
+  therefore release two one-flit packets in consecutive cycles.
 * A match uses the registered pool value, which does not yet include a credit added at
   the end of the same cycle.
-* A credit that arrives while the vault holds no slot would take the pool above
-  INIT_CREDITS. It is dropped and sets bit v of POOL_ERROR, also when a match charges
-  the pool at the same edge.
+* A credit added at an edge before which the vault holds no slot would take the pool
+  above INIT_CREDITS. It is dropped and sets bit v of POOL_ERROR. This also holds when a
+  match charges the pool at the same edge, so the pool then loses the packet's length
+  and gains nothing.
 
 A packet is matched only when its vault's pool covers its whole length. In any core
 cycle, the flits delivered to vault v since the core left reset, less the credits that
@@ -474,13 +477,16 @@ cycle's match when all of these hold:
 * vault v is not reserved for another link.
 
 Each vault grants the first requesting link at or after its grant pointer, in round
-robin order over the four links. Each link then accepts the first granting vault at or
-after its accept pointer, in round robin order over the 16 vaults. A grant that is not
-accepted is lost for that cycle. Pointers move only on acceptance. The vault's grant
-pointer moves to one past the accepted link, and the link's accept pointer to one past
-the accepted vault. A packet therefore moves each pointer once, however long it is.
-All pointers are 0 after a core reset, and a link reset does not change the
-pointers.
+robin order over the four links. The link clocks are asynchronous to the core, so two
+links that send to one vault in the same link cycle can request it in different core
+cycles, and their order at the vault is free. The grant pointer decides the order only
+among packets that wait for the vault together, for example behind a pool that covers
+none of them. Each link then accepts the first granting vault at or after its accept
+pointer, in round robin order over the 16 vaults. A grant that is not accepted is lost
+for that cycle. Pointers move only on acceptance. The vault's grant pointer moves to one
+past the accepted link, and the link's accept pointer to one past the accepted vault. A
+packet therefore moves each pointer once, however long it is. All pointers are 0 after a
+core reset, and a link reset does not change the pointers.
 
 A long packet could wait for ever while one-flit packets of other links spend each
 credit that vault v gets back. To avoid this, the block finds in each cycle the first
@@ -503,7 +509,9 @@ An accepted packet of length L holds its link and its vault for L consecutive cy
 in which one flit is read per cycle. Both are free to be matched in the cycle that
 reads the tail, and the next packet follows with no idle cycle. The state for cycle
 t + 1 reflects a match made in cycle t, also for one-flit packets back to back from
-one queue or to one vault.
+one queue or to one vault. A header reaches the vault port a fixed number of core
+cycles after its match, so headers leave each port in the order and at the spacing of
+their matches.
 
 
 Latency and throughput
@@ -657,14 +665,14 @@ include packets matched but not yet delivered. Once the block is idle, PKT_COUNT
 equals the packets delivered to vault v since the core left reset.
 
 Each link steers by its own copy of HASH_SEL. A new value reaches the copy through a
-handshake and applies from the link's next packet boundary. A packet whose header
-is sampled 16 or more link cycles after the write response uses the new value, and a
-packet that starts earlier uses the old value or the new one. Packets already queued
-keep the vault chosen when they arrived. Change HASH_SEL only with traffic stopped,
-because packets to one address before and after a change can go to different vaults,
-and their order is then free. While a link is in reset (its own or the core's), its
-copy loads the register in each cycle. A link therefore leaves reset with the
-current HASH_SEL.
+handshake and applies from the link's next packet boundary. A packet whose header is
+sampled 16 or more link cycles after the write response uses the new value. A packet
+whose header is sampled before the edge at which the write takes effect uses the old
+value, and one sampled between the two uses either. Packets already queued keep the
+vault chosen when they arrived. Change HASH_SEL only with traffic stopped, because
+packets to one address before and after a change can go to different vaults, and their
+order is then free. While a link is in reset (its own or the core's), its copy loads the
+register in each cycle. A link therefore leaves reset with the current HASH_SEL.
 
 
 Resets
@@ -694,7 +702,7 @@ internal extension, puts the ports behind it in this state:
    * - ``vaultv_valid``
      - Low from the second ``clk_core`` edge after ``rst_core_n`` falls
    * - ``vaultv_credit``
-     - Ignored while the core is in reset
+     - Ignored while the core is in reset, with no error
    * - AXI4-Lite ready and valid outputs
      - Low within 2 ``clk_ctl`` cycles after ``rst_ctl_n`` falls
 
@@ -716,7 +724,7 @@ internal extension, puts the ports behind it in this state:
      - kept
    * - committed packets of link i
      - dropped
-     - dropped, except one in transfer
+     - dropped, unless matched before the flush starts
      - kept
    * - packet in transfer to a vault
      - cut off
@@ -759,7 +767,8 @@ synchronizer. The queues are emptied on both sides, the links' credits are voide
 and its framing and LINK_ERROR bits are cleared. HASH_SEL, INIT_CREDITS, POOL_ERROR,
 PKT_COUNT, the pools and the allocator pointers take their reset values. The vault
 valids go low, and a packet in transfer is cut off, because the vault controllers are
-reset with the core and discard it.
+reset with the core and discard it. The rest of a packet that is cut off never
+appears, and no packet queued before the assertion reaches a vault after the release.
 
 After ``rst_core_n`` is released, the core leaves reset once each ingress has
 acknowledged, through a synchronizer, that it is held and clear. This takes at most 32
@@ -778,32 +787,36 @@ Link reset
 
 ``rst_lnki_n`` at once resets the input stages, framing state and credit count of link
 i. A packet still in progress at the link is dropped. Packets that the link has already
-committed are handled by the core side. A packet already matched is finished to its
-tail. The core then drops the link's other queued packets by stepping its read
-pointers up to the committed pointers, one flit per cycle, and signals the link. The
-link leaves reset once it has seen that signal and its synchronized copy of every read
-pointer has reached the committed pointer of its queue, and it then returns a full
-window. This ends within 320 ``clk_lnki`` cycles of the release of ``rst_lnki_n``. The
-other links and the vaults continue without a pause.
-The LINK_ERROR bits of link i are cleared.
+committed are handled by the core side. A packet is in transfer from its match until its
+tail has been read, and a packet in transfer is finished to its tail. The core then
+drops the link's other queued packets by stepping its read pointers up to the committed
+pointers, one flit per cycle, and signals the link. The link leaves reset once it has
+seen that signal and its synchronized copy of every read pointer has reached the
+committed pointer of its queue, and it then returns a full window. This ends within 320
+``clk_lnki`` cycles of the release of ``rst_lnki_n``. The other links and the vaults
+continue without a pause. The LINK_ERROR bits of link i are cleared.
 
-Whether a packet committed shortly before the assertion is matched before the flush
-starts is free. Each packet that link i sent before the reset is therefore delivered
-whole or not at all, and never twice. Packets sent after the first credit that follows
-the reset are delivered normally.
+The core sees the reset through a synchronizer, so whether a committed packet is matched
+between the assertion and the start of the flush is free. A packet that is not matched
+by then is dropped, for example one whose vault's pool does not cover it. Each packet
+that link i sent before the reset is therefore delivered whole or not at all, and never
+twice. Packets sent after the first credit that follows the reset are delivered
+normally.
 
 Control reset
 ~~~~~~~~~~~~~
 
 ``rst_ctl_n`` is synchronized on the running ``clk_ctl`` and resets only the AXI4-Lite
-slave. A transfer outstanding at the assertion is dropped and gets no response. A
-write whose address and data were both accepted before the assertion has already taken
-effect. All registers keep their values, because HASH_SEL and INIT_CREDITS are reset by
+slave. A transfer outstanding at the assertion is dropped and gets no response. A write
+whose address and data were both accepted before the assertion has already taken effect.
+All registers keep their values, because HASH_SEL and INIT_CREDITS are reset by
 ``rst_core_n`` alone and the status registers show state of other domains. The divider,
-the links' copies of HASH_SEL and the pools are not touched. Steering and credits
-do not change. The slave accepts transfers again within 4 ``clk_ctl`` cycles of the
-release. An access that you present in the first ``clk_ctl`` cycle after the release,
-and hold until its handshake, completes normally.
+the links' copies of HASH_SEL and the pools are not touched. Steering and credits do not
+change. A new HASH_SEL whose write response is dropped still reaches every link, and the
+16 link cycles after which it applies count from the assertion. The slave accepts
+transfers again within 4 ``clk_ctl`` cycles of the release. An access that you present
+in the first ``clk_ctl`` cycle after the release, and hold until its handshake,
+completes normally.
 
 Resets together
 ~~~~~~~~~~~~~~~
@@ -865,16 +878,19 @@ Outcomes where requests meet
      - outcome
    * - Two links request one vault in one cycle
      - The vault's grant pointer decides.
+   * - Two links send to one vault in one link cycle
+     - Order is free. Each packet arrives whole, and the second starts after the tail
+       of the first.
    * - Packets of different links at one vault
      - Order is free, apart from the grant pointer rule above.
    * - Packets of one link to one vault
      - Always delivered in the order sent.
    * - A vault grants a link that accepts another vault
      - The grant is lost for the cycle and no pointer moves.
-   * - A vault credit and a match to that vault in one cycle
+   * - A vault credit added at the edge that charges a match to that vault
      - Both apply to the pool.
    * - A vault credit while the vault holds no slot
-     - Dropped, and POOL_ERROR bit v is set, also in a cycle with a match.
+     - Dropped, and POOL_ERROR bit v is set, also at the edge that charges a match.
    * - A reserved vault and a new request of another link
      - The request is not granted until the reserved head packet is matched or
        flushed, unless the link comes between the grant pointer and the reserved link.
@@ -883,8 +899,13 @@ Outcomes where requests meet
    * - HASH_SEL written with packets queued
      - Queued packets keep their vault. New packets use the new value from the
        link's next packet boundary.
+   * - HASH_SEL written while the links send
+     - A header sampled before the write takes effect uses the old value, one
+       sampled 16 link cycles after the response uses the new value, and one in
+       between uses either.
    * - INIT_CREDITS written with credits outstanding
-     - Each pool becomes the new value less the slots its vault holds.
+     - Each pool becomes the new value less the slots its vault holds, or 0 while
+       the vault holds more.
    * - HASH_SEL or INIT_CREDITS written while the core is in reset
      - OKAY, and the register keeps its reset value.
    * - A flit offered with no credit outstanding
@@ -895,7 +916,13 @@ Outcomes where requests meet
      - Ignored, with no error and no credit.
    * - ``rst_lnki_n`` with a packet of link i in transfer
      - The packet is finished to its tail.
+   * - ``rst_lnki_n`` with committed packets of link i not yet matched
+     - Dropped. Whether one is matched before the flush starts is free.
    * - ``rst_core_n`` with a packet in transfer
-     - The packet is cut off at the vault port.
+     - The packet is cut off at the vault port, and its rest never appears.
+   * - ``rst_core_n`` with a vault credit
+     - The credit is ignored, with no error.
    * - ``rst_ctl_n`` with an AXI4-Lite transfer outstanding
      - The transfer is dropped without a response.
+   * - ``rst_ctl_n`` with a write response outstanding
+     - The write stays in effect, and its response is dropped.

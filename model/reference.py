@@ -175,12 +175,17 @@ class Pool:
         self.error = False
 
     def clock(self, credit_pin, spent):
-        value = self.value - spent + (1 if self.credit_flop else 0)
+        # Drop a credit that finds the vault holding no slot
+        # This holds also when a match charges the pool at the same edge, so
+        # the pool then loses the packet's length and gains nothing.
+        value = self.value - spent
+        if self.credit_flop:
+            if self.value >= self.init_credits:
+                self.error = True
+            else:
+                value += 1
         assert value >= 0, "pool over-committed"
-        if value > self.init_credits:
-            self.error = True
-            value = self.init_credits
-        self.value = value
+        self.value = min(value, self.init_credits)
         self.credit_flop = credit_pin
 
 
@@ -460,6 +465,10 @@ def test_pools(checks, wrong):
     pool.clock(True, 0)
     pool.clock(False, 0)
     checks.check("credit above INIT_CREDITS sets the error", pool.error and pool.value == 5)
+    pool = Pool(init_credits=5)
+    pool.clock(True, 0)
+    pool.clock(False, 3)
+    checks.check("credit above INIT_CREDITS at a match is dropped", pool.error and pool.value == 2)
 
 
 def test_allocator(checks, wrong):

@@ -20,10 +20,10 @@ tally() {
 
 mkdir -p build/test
 
-# Run the testbench
+# Run the testbench with the directed interface cases
 echo "test: testbench runs"
-tb/run.sh | tee build/test/bench.log
-tally build/test/bench.log "tb/run.sh"
+tb/run.sh all | tee build/test/bench.log
+tally build/test/bench.log "tb/run.sh all"
 
 # Run the reference model's self-test
 echo "test: reference model self-test"

@@ -271,6 +271,22 @@ module reedmace_xbar_tb;
   int      latency_limit;
   longint  age_limit;
 
+  // HASH_SEL change in flight, and packets that may take either vault
+  bit      hash_change_on;
+  logic [31:0] hash_before;
+  realtime hash_change_start;
+  realtime hash_change_settled;
+  int      loose [$];
+  int      hash_loose_all [$];
+  int      hash_old_count;
+  int      hash_new_count;
+
+  // Headers seen at each vault port, and credits presented in core reset
+  bit      header_log_on;
+  longint  header_cycle_log [VAULTS][$];
+  int      header_id_log [VAULTS][$];
+  int      vault_reset_credit [VAULTS];
+
   // ctl_phase and clk_ctl
   bit      ctl_phase_last;
   bit      ctl_edge;
@@ -325,11 +341,42 @@ module reedmace_xbar_tb;
 
   // Scoreboard
 
+  // A header sampled before the write uses the old HASH_SEL, one sampled 16 link cycles after its response the new
+  function automatic void hash_choice(ref packet_t packet);
+    logic [33:0] address;
+    int old_vault;
+    int new_vault;
+    address = header_address(packet.flit[0]);
+    old_vault = vault_of(address, hash_before);
+    new_vault = vault_of(address, hash_model);
+    packet.vault_other = -1;
+    if (packet.header_sample < hash_change_start) begin
+      packet.vault = old_vault;
+      hash_old_count++;
+    end else if (hash_change_settled > 0 && packet.header_sample >= hash_change_settled) begin
+      packet.vault = new_vault;
+      hash_new_count++;
+    end else begin
+      packet.vault = old_vault;
+      if (new_vault != old_vault) begin
+        packet.vault_other = new_vault;
+        hash_loose_all.push_back(packet.id);
+      end
+    end
+  endfunction
+
   function automatic void commit_packet(int id);
     packet_t packet;
     packet = packets[id];
     packet.tail_cycle = core_cycle;
-    if (packet.good) begin
+    if (packet.good && hash_change_on) hash_choice(packet);
+    if (packet.good && packet.vault_other >= 0) begin
+      packet.state = EXPECTED;
+      loose.push_back(id);
+      committed_count[packet.vault]++;
+      committed_count[packet.vault_other]++;
+      expected_open++;
+    end else if (packet.good) begin
       packet.state = EXPECTED;
       order[packet.link][packet.vault].push_back(id);
       committed_count[packet.vault]++;
@@ -392,6 +439,7 @@ module reedmace_xbar_tb;
       default: ;
     endcase
     if (packet.state != EXPECTED && packet.state != OPTIONAL) return;
+    if (packet.vault_other == vault) packet.vault = vault;
     if (packet.vault != vault) begin
       fail($sformatf("packet %0d from link %0d went to vault %0d, hash gives %0d", id, packet.link, vault, packet.vault));
       return;
@@ -401,6 +449,22 @@ module reedmace_xbar_tb;
       if (vault_buffer[vault][index] !== expected_flit(packet, index)) begin
         fail($sformatf("packet %0d flit %0d at vault %0d is %h, expected %h", id, index, vault, vault_buffer[vault][index], expected_flit(packet, index)));
       end
+    end
+
+    // Take a packet of either vault without an order check, and drop it from the count of the other
+    if (packet.vault_other >= 0) begin
+      committed_count[packets[id].vault == vault ? packet.vault_other : packets[id].vault]--;
+      foreach (loose[index]) begin
+        if (loose[index] == id) begin
+          loose.delete(index);
+          break;
+        end
+      end
+      if (packet.state == EXPECTED) expected_open--;
+      packets[id].vault = vault;
+      packets[id].state = DELIVERED;
+      delivered_count[vault]++;
+      return;
     end
 
     check_rotation(packet, vault);
@@ -434,6 +498,12 @@ module reedmace_xbar_tb;
 
   // Make every undelivered packet of a link optional after its reset
   function automatic void link_flushed(int link);
+    foreach (loose[index]) begin
+      if (packets[loose[index]].link == link && packets[loose[index]].state == EXPECTED) begin
+        packets[loose[index]].state = OPTIONAL;
+        expected_open--;
+      end
+    end
     for (int vault = 0; vault < vault_total; vault++) begin
       foreach (order[link][vault][index]) begin
         int id;
@@ -448,6 +518,12 @@ module reedmace_xbar_tb;
 
   // Drop everything queued after a core reset
   function automatic void core_flushed();
+    while (loose.size() > 0) begin
+      int id;
+      id = loose.pop_front();
+      if (packets[id].state == EXPECTED) expected_open--;
+      packets[id].state = DROPPED;
+    end
     for (int link = 0; link < link_total; link++) begin
       for (int vault = 0; vault < vault_total; vault++) begin
         while (order[link][vault].size() > 0) begin
@@ -551,7 +627,10 @@ module reedmace_xbar_tb;
     lnk_flit[link] = packet.flit[host_index[link]];
     host_sent[link] = 1;
     if (packet.vault == stair_vault[link]) stair_sent[link]++;
-    if (host_index[link] == 0) host_sop_id[link] = host_current[link];
+    if (host_index[link] == 0) begin
+      host_sop_id[link] = host_current[link];
+      packets[host_current[link]].header_sample = $realtime - LINK_DRIVE + LINK_PERIOD;
+    end
     host_index[link]++;
     if (host_index[link] == packet.flits) begin
       commit_packet(host_current[link]);
@@ -615,7 +694,13 @@ module reedmace_xbar_tb;
 
   function automatic void vault_drive(int vault);
     vault_credit[vault] = 0;
-    if (!rst_core_n) return;
+    if (!rst_core_n) begin
+      if (vault_reset_credit[vault] > 0) begin
+        vault_reset_credit[vault]--;
+        vault_credit[vault] = 1;
+      end
+      return;
+    end
     if (vault_extra[vault] > 0) begin
       vault_extra[vault]--;
       vault_credit[vault] = 1;
@@ -677,6 +762,10 @@ module reedmace_xbar_tb;
       end
       vault_in_packet[vault] = 1;
       vault_flits[vault] = 0;
+      if (header_log_on) begin
+        header_cycle_log[vault].push_back(core_cycle);
+        header_id_log[vault].push_back(packet_id(vault_flit[vault]));
+      end
       vault_length[vault] = header_length(vault_flit[vault]);
       if (vault_length[vault] < 1 || vault_length[vault] > 5) fail($sformatf("vault %0d header length %0d", vault, vault_length[vault]));
       id = packet_id(vault_flit[vault]);
@@ -716,6 +805,9 @@ module reedmace_xbar_tb;
     logic [1:0] response;
     longint     address_cycle;
     longint     data_cycle;
+    longint     accept_core_cycle;
+    realtime    accept_time;
+    realtime    response_time;
     bit         dropped;
   } write_result_t;
 
@@ -772,13 +864,18 @@ module reedmace_xbar_tb;
     if (aw_handshake) begin
       aw_done = 1;
       write_outcome.address_cycle = ctl_cycle;
+      write_outcome.accept_core_cycle = core_cycle;
+      write_outcome.accept_time = core_edge_time;
     end
     if (w_handshake) begin
       w_done = 1;
       write_outcome.data_cycle = ctl_cycle;
+      write_outcome.accept_core_cycle = core_cycle;
+      write_outcome.accept_time = core_edge_time;
     end
     if (b_handshake) begin
       write_outcome.response = b_seen;
+      write_outcome.response_time = core_edge_time;
       write_results.push_back(write_outcome);
       write_active = 0;
     end
@@ -832,7 +929,7 @@ module reedmace_xbar_tb;
       write_active = 1;
       aw_done = 0;
       w_done = 0;
-      write_outcome = '{response: 2'bxx, address_cycle: -1, data_cycle: -1, dropped: 0};
+      write_outcome = '{response: 2'bxx, address_cycle: -1, data_cycle: -1, accept_core_cycle: -1, accept_time: 0, response_time: 0, dropped: 0};
       aw_present = -1;
       w_present = -1;
     end
@@ -2143,6 +2240,8 @@ module reedmace_xbar_tb;
     drain_and_check();
   endtask
 
+  `include "reedmace_tb_directed.svh"
+
   // Main sequence
 
   initial begin
@@ -2241,6 +2340,12 @@ module reedmace_xbar_tb;
     grant_check_on = 0;
     accept_check_link = -1;
     stair_filling = 0;
+    hash_change_on = 0;
+    hash_before = HASH_SEL_RESET;
+    hash_change_start = 0;
+    hash_change_settled = 0;
+    header_log_on = 0;
+    for (int vault = 0; vault < vault_total; vault++) vault_reset_credit[vault] = 0;
 
     // Ports held at power-up
     rst_core_n = 0;
@@ -2376,7 +2481,21 @@ module reedmace_xbar_tb;
 
   initial begin
     wait (run_started);
-    if (!(test_name inside {"workload", "latency", "mixed", "hot_vault", "starve", "bad_packets", "registers", "reset_core", "reset_link", "reset_ctl", "hash_reset", "random"})) begin
+    case (test_name)
+      "two_links_one_vault": run_two_links_one_vault();
+      "credit_with_match": run_credit_with_match();
+      "write_in_traffic": run_write_in_traffic();
+      "link_reset_in_traffic": run_link_reset_in_traffic();
+      "core_reset_in_traffic": run_core_reset_in_traffic();
+      "ctl_reset_in_traffic": run_ctl_reset_in_traffic();
+      default: ;
+    endcase
+    if (test_name inside {directed_runs}) run_finished = 1;
+  end
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"workload", "latency", "mixed", "hot_vault", "starve", "bad_packets", "registers", "reset_core", "reset_link", "reset_ctl", "hash_reset", "random"}) && !(test_name inside {directed_runs})) begin
       fail($sformatf("unknown run %s", test_name));
       run_finished = 1;
     end

@@ -14,6 +14,18 @@ else
   rtl=$(ls rtl/*.sv)
 fi
 
+runs=(workload latency mixed hot_vault starve bad_packets registers reset_core reset_link reset_ctl hash_reset "random +seed=7")
+
+# Directed runs where requests meet, outside the sign-off bench list
+directed=(two_links_one_vault credit_with_match write_in_traffic link_reset_in_traffic core_reset_in_traffic ctl_reset_in_traffic)
+if [ "${1:-}" = directed ]; then
+  runs=("${directed[@]}")
+elif [ "${1:-}" = all ]; then
+  runs=("${runs[@]}" "${directed[@]}")
+elif [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
 echo "building the bench into $build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module reedmace_xbar_tb -Itb -Mdir "$build/obj" -o reedmace_xbar_tb \
@@ -22,13 +34,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 if [ $? -ne 0 ]; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
-  echo "0 passed, 12 failed"
+  echo "0 passed, ${#runs[@]} failed"
   exit 1
-fi
-
-runs=(workload latency mixed hot_vault starve bad_packets registers reset_core reset_link reset_ctl hash_reset "random +seed=7")
-if [ $# -gt 0 ]; then
-  runs=("$@")
 fi
 
 passed=0
@@ -44,10 +51,10 @@ for run in "${runs[@]}"; do
   figure=$(grep '^FIGURE ' "$log" | tr '\n' ' ')
   if [ "$verdict" = "BENCH PASS" ]; then
     passed=$((passed + 1))
-    printf '%-12s PASS  %5.1f s  %s\n' "$name" "$seconds" "$figure"
+    printf '%-22s PASS  %5.1f s  %s\n' "$name" "$seconds" "$figure"
   else
     failed=$((failed + 1))
-    printf '%-12s FAIL  %5.1f s  %s\n' "$name" "$seconds" "$(grep -m 1 -E 'ERROR|BENCH FAIL' "$log")"
+    printf '%-22s FAIL  %5.1f s  %s\n' "$name" "$seconds" "$(grep -m 1 -E 'ERROR|BENCH FAIL' "$log")"
   fi
 done
 echo "$passed passed, $failed failed"
