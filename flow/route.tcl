@@ -105,7 +105,9 @@ report_design_area
 report_slack grt
 
 # Repair slew, load and timing on the routed estimate
-repair_design
+# The slew margin covers routed detours, which took a 104-load select net
+# from under 288 ps on estimates to 340 ps at sign-off.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -117,7 +119,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
