@@ -14,6 +14,13 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports clk_core]
 set_case_analysis 0 [get_ports clk_lnk*]
 
+# Reset pins held released
+# The tester keeps every reset pin high for the whole of shift, as the scan
+# shift simulation does. No reset edge can then reach the synchronizers or,
+# through their bypass, the flops, so removal and recovery from these pins
+# cannot occur in this mode.
+set_case_analysis 1 [get_ports {rst_core_n rst_ctl_n rst_lnk*_n}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -28,7 +35,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Port budgets
 # The tester drives and strobes every pin on scan_clk with 3 ns either side.
-# Resets reach the flops directly through the synchronizer bypass.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set inputs {}
