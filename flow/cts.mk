@@ -6,13 +6,17 @@ CTS_OPENROAD := openroad -no_init -exit -threads 6
 
 .PHONY: cts trunk-report trunk-report-ss trunk-report-ff trunk-report-selftest
 
-# Shift-mode hold is repaired on the built tree in a session of its own.
-INPUTS_cts := $(CTS_INPUT) flow/cts.tcl flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
-SETTINGS_cts := $(CTS_INPUT)
+# Clock tree, then the scan clock and shift-mode hold on the built tree
+INPUTS_tree := $(CTS_INPUT) flow/cts.tcl constraints/func.sdc
+SETTINGS_tree := $(CTS_INPUT)
+$(STAMPS)/tree.hash: $(INPUTS_tree)
+$(RESULTS)/6_1_cts.odb: $(STAMPS)/tree.hash
+	CTS_INPUT=$(CTS_INPUT) $(CTS_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+
+INPUTS_cts := $(RESULTS)/6_1_cts.odb flow/shift_hold.tcl constraints/shift.sdc
 $(STAMPS)/cts.hash: $(INPUTS_cts)
 cts: $(RESULTS)/6_cts.odb
 $(RESULTS)/6_cts.odb: $(STAMPS)/cts.hash
-	CTS_INPUT=$(CTS_INPUT) $(CTS_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 	$(CTS_OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/6_shift_hold.log
 
 # Trunk report

@@ -560,8 +560,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db $build/6_cts.odb
-puts "cts: wrote $build/6_cts.odb"
+write_db $build/6_1_cts.odb
+puts "cts: wrote $build/6_1_cts.odb"
 
 # Report per clock
 foreach clock {clk_core clk_ctl clk_lnk0 clk_lnk1 clk_lnk2 clk_lnk3} {
