@@ -861,7 +861,8 @@ Modes
      - ``scan_clk`` at every clock root
 
 In shift mode the clock gates are held open through their test enables, and the reset
-synchronizers are bypassed to their pins. Chain c runs from
+synchronizers are bypassed to their pins. You must hold every reset pin high and the
+functional clock pins low for the whole of shift. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]`` and shifts one bit per ``scan_clk`` rising edge. The
 chains are stitched after placement, and until then ``scan_out`` is 0 and ``scan_in`` is
 unused. In func mode ``scan_out`` carries no meaning.

@@ -329,17 +329,22 @@ within one clock domain, hold at most 1,200 flops each, are stitched in placemen
 order, and never end on a synchronizer's first stage. Synchronizer flops are left out of
 the chains.
 
-Because one clock then reaches every domain, the paths between domains, and from the
-reset pins through the bypass, are timed for hold in shift mode. The ``clk_core`` tree
-has about 330 ps of insertion and the link trees about 180 ps, so these paths need up to
-about 140 ps of delay at the fast corner. After the clock tree, hold is repaired on the
-shift constraints alone, and the functional repair at global route then recovers setup.
+Because one clock then reaches every domain, the paths between domains are timed for
+hold in shift mode. The tester holds every reset pin high throughout shift, so the paths
+from the reset pins through the bypass carry no edge there, and the shift constraints
+hold those pins at 1. The ``clk_core`` tree has about 330 ps of insertion and the link
+trees about 180 ps. Before any repair, the shift stage therefore carries ``scan_clk``
+along the south edge to the five root multiplexers with repeaters at most 40 um apart,
+and delays each early domain with buffers ahead of its multiplexer until the leaves of
+every domain see ``scan_clk`` within about 10 ps of each other. On the tree of run r10
+this took the worst shift-mode hold slack from -122 to -56 ps before repair, with 37
+buffers in the scan clock. Hold is then repaired on the shift constraints alone, slew is
+repaired with a 10% margin, and the functional repair at global route recovers setup.
 The repair leaves ``scan_en`` free, because a clock gate whose test enable is held at 1
 passes no clock edge in OpenSTA, and the gated registers would then go untimed.
 On the routed database, the shift round of the ECO holds the cells and nets of every
 functional path within 50 ps of its limit, because a crossing shares its capture flop
 with paths inside ``clk_core``.
-
 
 Floorplan
 ---------
