@@ -337,7 +337,7 @@ trees about 180 ps. Before any repair, the shift stage therefore carries ``scan_
 along the south edge to the five root multiplexers with repeaters at most 40 um apart,
 and delays each early domain with buffers ahead of its multiplexer until the leaves of
 every domain see ``scan_clk`` within about 10 ps of each other. On the tree of run r10
-this took the worst shift-mode hold slack from -122 to -56 ps before repair, with 37
+this took the worst shift-mode hold slack from -122 to -56 ps before repair, with 40
 buffers in the scan clock. Hold is then repaired on the shift constraints alone, slew is
 repaired with a 10% margin, and the functional repair at global route recovers setup.
 The repair leaves ``scan_en`` free, because a clock gate whose test enable is held at 1
