@@ -1,150 +1,314 @@
 Reedmace-XBAR integration
 =========================
 
-Reedmace-XBAR is delivered as one hard macro, ``reedmace_xbar``, that sits between the
-four host link layers on its south edge and the 16 vault controllers on its north edge,
-with its AXI4-Lite control port on the west edge. The block makes ``clk_ctl`` itself
-from ``clk_core``, and the parent finds that clock's edges from ``ctl_phase``. Port
-behaviour is specified in the *Reedmace-XBAR interface*.
+Reedmace-XBAR is the vault request crossbar of the logic die, delivered as one hard
+block, ``reedmace_xbar``, of 266.436 x 134.730 um (run r03). You connect the four host
+link layers to its south edge, the 16 vault controllers to its long north edge, and the
+AXI4-Lite master and the tester to its west edge. The east edge has no pins. The block
+makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
+``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
+interface*.
 
-
-Requirements on the parent
---------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - requirement
-     - reason
-   * - ``clk_core`` comes from the cube's core PLL and enters at the southwest corner.
-     - The clock trunk is planned from that corner.
-   * - Each ``clk_lnki`` comes from its link's receive layer and enters beside its
-       port.
-     - The link ports are timed on their own clocks with small local trees.
-   * - All link clocks run while ``rst_core_n`` is asserted and until every link has
-       returned its window.
-     - The core leaves reset only after every ingress has acknowledged the hold.
-   * - The host's credit counter of link i is cleared by ``rst_core_n`` and by
-       ``rst_lnki_n``, and it ignores ``lnki_credit`` while either is low.
-     - Both resets void the link credits, and the block returns a new full window after
-       each.
-   * - The vault controllers are reset by ``rst_core_n``.
-     - A core reset cuts off a packet in transfer, and the controller must discard it.
-   * - Each vault controller accepts a flit in every core cycle and returns one credit
-       per freed slot.
-     - The vault port has no back-pressure.
-   * - INIT_CREDITS is set to the vault controllers' command-queue depth, 5 to 63, with
-       traffic stopped.
-     - The pools apply a new value at once. Its reset value is 16.
-   * - HASH_SEL is changed only with traffic stopped.
-     - Packets to one address before and after the change can go to different vaults.
-   * - ``scan_mode`` and ``scan_en`` are 0 in functional operation.
-     - Either one changes the clocking.
-
-Every reset pin is active low and asserted asynchronously. Minimum low times, the order
-at power-up and the order whenever ``rst_core_n`` and ``rst_ctl_n`` are low together are
-given in the *Reedmace-XBAR interface*, section Resets. Note that a reset of
-``rst_core_n`` alone or ``rst_ctl_n`` alone never moves the phase of ``clk_ctl``, so the
-AXI4-Lite master needs no reset of its own when the core is reset.
-
-
-Using ``ctl_phase``
--------------------
-
-The AXI4-Lite master in the parent runs on ``clk_core``. Sample ``ctl_phase`` on
-``clk_core`` and use it as the clock enable of the master's AXI4-Lite flops, both those
-that drive the block's inputs and those that capture its outputs. Each transfer then
-starts and ends on a ``clk_ctl`` edge, and every AXI4-Lite path between the master and
-the block is a two-cycle path on ``clk_core`` within the port budget. ``ctl_phase``
-itself is a single-cycle path on ``clk_core`` with its own port budget.
-
-At power-up ``ctl_phase`` is valid from the core's first release. Until then, hold the
-master in reset, which the power-up order does because ``rst_ctl_n`` is released later.
+The block is not signed off. The last sign-off run, on the final database of run r10,
+ended SIGNOFF OPEN with functional setup, shift-mode hold, slew and static drop open.
+Figures in this guide come from run r10 unless another run is named.
 
 
 Pins
 ----
 
+Every pin sits on a routing track at the die edge. The LEF view gives the exact
+positions, and the order along each edge is fixed by the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - edge
+     - layer
+     - pins
+   * - south
+     - M5
+     - Link ports 0 to 3 from west to east. Each port is centred under its link's four
+       macros and spread evenly over their width, from west to east in the order
+       ``clk_lnki``, ``rst_lnki_n``, ``lnki_valid``, ``lnki_sop``, ``lnki_eop``,
+       ``lnki_flit[0]`` to ``lnki_flit[127]``, ``lnki_credit[0]`` to
+       ``lnki_credit[3]``.
+   * - north
+     - M5 and M7
+     - Vault ports 0 to 15 from west to east, each spread over its own sixteenth of
+       the core width in the order ``vaultv_flit[0]`` to ``vaultv_flit[127]``,
+       ``vaultv_valid``, ``vaultv_sop``, ``vaultv_eop``, ``vaultv_credit``. The
+       first pin of each port is on M5, and the layers alternate from there.
+   * - west, from the south end
+     - M4
+     - ``clk_core``, ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, then
+       ``scan_in[c]`` and ``scan_out[c]`` in pairs from chain 0 to 15, at 0.48 um steps
+       from 1 um above the core's south edge
+   * - west, at mid-height
+     - M4
+     - ``rst_ctl_n``, ``ctl_phase`` and the AXI4-Lite pins in name order, at 0.48 um
+       steps, centred on the core's mid-height
+
+The vault edge carries 2,112 pins, which is why neighbours alternate between two
+layers. Take the vault buses away from the north edge in vault order, so that they do
+not cross. The vault ports have the largest external budget (610 ps) because the vault
+controllers are across the die. The LEF view covers every layer that the block uses,
+M1 to M9, with one obstruction over the whole block, and no route of yours can cross
+it.
+
+
+Clocks
+------
+
+.. list-table:: Clock arrivals, routed and extracted (run r10)
+   :header-rows: 1
+   :widths: 16 14 30 22 18
+
+   * - clock
+     - frequency
+     - pin
+     - insertion delay at SS
+     - skew at SS
+   * - ``clk_core``
+     - 900 MHz
+     - west edge, southwest corner
+     - 331.6 ps (235.0 ps at FF)
+     - 47.9 ps
+   * - ``clk_ctl``
+     - 450 MHz
+     - none, made on the block
+     - 343.1 ps
+     - 18.7 ps
+   * - ``clk_lnk0`` to ``clk_lnk3``
+     - 781.25 MHz
+     - south edge, west end of each link port
+     - 200.9 ps at most
+     - 45.6 ps at most
+
+``clk_core`` comes from the cube's core PLL. Inside the block it passes a pin buffer
+and the scan multiplexer and runs on a planned trunk to eight regional gates. Each
+``clk_lnki`` comes from its link's receive layer and is asynchronous to ``clk_core``
+and to the other links. The port budgets are counted from the mean clock arrival at
+the block's port registers, not from its clock pins, so balance your clocks to the
+vault controllers, the link layers and the AXI4-Lite master against the arrivals
+above. The Liberty views do this for you, because their arcs start at the clock pins.
+
+The AXI4-Lite port is timed on ``clk_ctl``, which exists only inside the block. Run
+your AXI4-Lite master on ``clk_core``, sample ``ctl_phase`` on ``clk_core``, and use it
+as the clock enable of every AXI4-Lite flop of the master, both those that drive the
+block and those that capture its outputs. ``ctl_phase`` is 1 in exactly the core
+cycles that end with a ``clk_ctl`` rising edge, so every transfer starts and ends on a
+``clk_ctl`` edge. Each AXI4-Lite path is then a two-cycle path on ``clk_core`` within
+the 1,000 ps port budget, and ``ctl_phase`` itself is a one-cycle path on ``clk_core``
+within 500 ps. It comes straight from the divider flop, which is placed at its pin.
+
+The divider runs through every reset. Its phase is set once, when the core leaves
+reset while ``rst_ctl_n`` is still low, and that one ``clk_ctl`` period lasts three core
+cycles. A later reset of ``rst_core_n`` alone or ``rst_ctl_n`` alone never moves the
+phase. Your master therefore needs no reset of its own when the core is reset.
+
+
+Resets
+------
+
+Every reset pin is active low, asserted asynchronously and released through a
+synchronizer on its own clock. Hold each pin low for at least 8 cycles of every clock
+that its logic runs on, which for ``rst_core_n`` includes the link clocks. At power-up,
+start all clocks with ``scan_mode`` and ``scan_en`` at 0 and every reset low. Release
+``rst_core_n`` first and ``rst_ctl_n`` at least 64 ``clk_core`` cycles later, and keep
+the AXI4-Lite master in reset until ``rst_ctl_n`` is released. The link resets can be released in any order
+at any time. Whenever ``rst_core_n`` and ``rst_ctl_n`` are low together, release them
+in the same order and at least as far apart.
+
+Keep every link clock running while ``rst_core_n`` is low and until each link has
+returned its window, because the core leaves reset only after every ingress has
+acknowledged the hold. Reset the vault controllers with ``rst_core_n``. A core reset cuts
+off a packet in transfer, and the controller must discard it.
+
+.. list-table:: What the host does on each reset
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - reset
+     - host link credits
+     - ready again
+   * - ``rst_core_n``
+     - Clear the credit counter of every link when the pin falls, and ignore
+       ``lnki_credit`` while it is low.
+     - The core leaves reset within 32 ``clk_core`` cycles of the release. A link
+       whose own reset is high returns its first credit within 64 ``clk_lnki`` cycles
+       of the release.
+   * - ``rst_lnki_n``
+     - Clear the counter of link i when the pin falls, and ignore ``lnki_credit``
+       while it is low. The other links keep theirs.
+     - Link i returns its window within 320 ``clk_lnki`` cycles of the release. The
+       other links and the vaults continue.
+   * - ``rst_ctl_n``
+     - Keep every counter. Credits and steering do not change.
+     - The slave accepts transfers within 4 ``clk_ctl`` cycles of the release. A
+       transfer outstanding at the assertion is dropped without a response.
+
+After a core or link reset the block returns the full window of 16 credits, over at
+least two cycles, and the first credit shows that the link is ready. Flits offered
+while the link or the core is in reset are ignored, with no error and no credit.
+Write INIT_CREDITS (reset value 16) to the vault controllers' command-queue depth, 5 to
+63, and change it or HASH_SEL only with traffic stopped. A write to either that is
+accepted while ``rst_core_n`` is low, or within 32 ``clk_core`` cycles after its
+release, can leave the register at its reset value.
+
+
+Scan
+----
+
+Only shift mode is specified. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]``,
+each within one clock domain and at most 1,200 flops long. They are stitched in
+placement order and never end on a synchronizer's first stage, and synchronizer flops
+are left out of them. Every scan flop drives its chain from an inverting output, and a
+chain of odd length therefore shows its input inverted. The chain list that stitching writes
+gives the domain, length and end flops of each chain. In run r10
+the longest chain held 1,038 flops, and the shift simulation passed every chain in
+1,520 cycles on the stitched netlist. It has not been run on the routed netlist.
+
+.. list-table:: Pins during shift
+   :header-rows: 1
+   :widths: 40 60
+
+   * - pin
+     - value
+   * - ``scan_mode``, ``scan_en``
+     - 1
+   * - ``clk_core``, ``clk_lnk0`` to ``clk_lnk3``
+     - 0
+   * - ``rst_core_n``, ``rst_ctl_n``, ``rst_lnk0_n`` to ``rst_lnk3_n``
+     - 1, released for the whole of shift
+   * - ``scan_clk``
+     - 100 MHz at most
+   * - ``scan_in``, ``scan_out``
+     - driven and strobed on ``scan_clk``, with 3 ns of the period outside the block
+
+``scan_mode`` selects ``scan_clk`` at every clock root and bypasses the reset
+synchronizers to their pins, and ``scan_en`` opens every clock gate through its test
+enable. Each ``scan_out`` is gated by ``scan_mode`` and stays low in functional
+operation. Tie ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low outside
+test, because the functional constraints assume it.
+
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS. Its grid has M1 and M2 rails, straps on
+M5, M6 and M7 and a mesh of 1.6 um straps on M8 and M9. The M9 straps run from south to
+north, and your supply connects to them. Connect your supply to every M9 strap of each
+net at three rows, 23.355, 67.365 and 111.375 um above the die's south edge. These
+are the crossings of a parent grid taken at a 43.2 um pitch, with the rows spread
+evenly over the core's height. The feed-point table ``signoff/power_sources.toml``
+lists every point (108 on VDD and 75 on VSS), and ``make power-sources`` writes it
+from the final database. Take the points from that table and not from the LEF view.
+The LEF view marks as pins only the M9 straps of the grid built before placement, and
+the two VDD straps and one VSS strap that the final stage adds in each 21.6 um pitch
+are not pins, although the drop analysis feeds them too. If your straps cross the
+block elsewhere, its drop figures no longer hold, and the analysis must run again at
+your rows.
+
+Sign-off takes the feed points as ideal sources, and the block's static drop is
+therefore counted from its M9 straps. The drops of the two levels add. Leave the block 2% of the supply on
+each rail (14 mV at the typical 0.7 V), and keep the drop of your own grid up to those
+straps within the chip budget less that share. In run r10 the block measured 3.04% on
+VDD (21.3 mV) and 3.38% on VSS (23.7 mV), at 145.9 mW, which is more than its share.
+The grid of the next run has denser M7 straps, and its drop is not recorded yet. Until
+the block is within 2%, plan your grid with the figures of run r10.
+
+
+Timing views
+------------
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
-   * - edge
-     - pins
-   * - south
-     - Link ports 0 to 3 from west to east, each with ``clk_lnki`` and ``rst_lnki_n``
-       beside it. ``clk_core`` and ``rst_core_n`` at the southwest corner.
-   * - north
-     - Vault ports 0 to 15 from west to east, pins alternating between M5 and M7
-   * - west
-     - AXI4-Lite, ``rst_ctl_n``, ``ctl_phase``, ``scan_clk``, ``scan_mode``,
-       ``scan_en``, ``scan_in`` and ``scan_out``
-
-The vault controllers sit across the die, which is why the vault ports have the
-largest external budget. Route the vault buses from the north edge in vault order to
-avoid crossing them.
-
-
-Power
------
-
-The block has one supply pair, VDD and VSS, on an M8 and M9 mesh. It is fed at points on
-its M9 straps at the pitch of the parent grid: the parent's straps are taken to cross every
-M9 strap at a 43.2 um pitch, at the rows listed in `signoff/power_sources.toml`, and the
-parent must connect at each of those crossings. The block's static drop must stay within
-2% on each rail. This is the block's share of the supply's drop, because the parent's grid drop adds to it, and
-the parent must keep its own share so that the sum meets the chip budget.
-
-
-Hand-off views
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
    * - view
      - contents
    * - GDS
-     - Final layout
+     - Final layout. The macros are empty, because the kit has no layout for them.
    * - LEF
-     - Abstract with pins, obstructions on M1 to M7 and the supply mesh
+     - Abstract with the pins and one obstruction over each layer used
    * - Liberty
-     - Timing model at the slow and the fast corner, one file for each, with port
-       timing in both modes
+     - Timing model of the functional mode at each of SS, TT and FF, one file for each
    * - netlist
-     - Final Verilog netlist with scan chains
+     - Final Verilog netlist with the scan chains, without fillers and taps
    * - SPEF
-     - Parasitics at the slow and the fast corner
+     - Parasitics at SS, TT and FF
    * - SDC
-     - Constraints for the func and the shift mode
+     - Constraints of the func and the shift mode, with the port budgets resolved on
+       the built clock tree
    * - trunk report
      - Arrival of ``clk_core`` at each regional gate and at the leaves, at SS and FF
 
-The Makefile builds every view from the routed database. The Liberty views are written
-from constraints that leave out the clock port's driving cell, one corner in each
-session, so that the driving cell is not counted into every arc and each view has its
-own corner's delays.
+``make views`` wrote the eleven files of these views, all but the trunk report, from
+the final database of run r10. Each Liberty view was written in a session of its own
+from the extracted parasitics of its corner, because with several corners loaded every
+view took the slow corner's clock to output, which would hide hold misses at your
+level. Time each corner with its own view, and use only views of the final database,
+because the clock latency of an earlier database differs from the routed one.
+
+The Liberty views leave out the driving cell of the block's inputs, and your own driver
+is counted once, at your level. The block was closed with external delays up to the
+port budgets of the interface (510 ps on the links, 610 ps on the vaults, 1,000 ps on
+AXI4-Lite and 500 ps on ``ctl_phase``) and with a minimum external delay of 0 on every
+data port, both counted from the mean clock arrival at its port registers. Keep your
+setup paths within those budgets, and keep your hold paths above 0 with a margin of
+your own, because the block's own hold margin is small. In run r10 its worst functional
+hold was +6.6 ps at FF, and functional setup missed by 3.6 ps at SS on one endpoint
+inside the block. The views of the next run replace those of run r10.
 
 
-Constraints
------------
+Estimates
+---------
 
-In the func mode the clocks are named after their ports and have the periods of the
-interface's clock table. ``clk_ctl`` is a generated clock, divided by two from
-``clk_core``, at the output of its gate. The link clocks are asynchronous to
-``clk_core`` and to each other, while ``clk_ctl`` and ``clk_core`` are timed together.
-Setup uncertainty is 35 ps on ``clk_core``, 65 ps on ``clk_ctl`` and 40 ps on the link
-clocks, and hold uncertainty is 8 ps on all. The port budgets are those of the port
-tables in the interface document. Every crossing between asynchronous clocks is a Gray
-pointer, a synchronized reset or hold, or the HASH_SEL handshake, and each is bounded by
-``set_max_delay -ignore_clock_latency`` at one period of the faster clock with
-``set_false_path -hold``. Each of these exceptions has its reason written beside it.
+The VOQ macros have only a typical Liberty view. Every corner reads it, with a 10%
+derate in both modes, and the figures below, which include the macros, are estimates.
 
-In the shift mode ``scan_clk`` at 100 MHz is the only clock and reaches every root
-through the scan multiplexers, with ``scan_mode`` and ``scan_en`` set to 1 by case
-analysis. All ports are timed on ``scan_clk`` in this mode.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
 
-Both modes are timed at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation
-on cells and nets, and hold is also checked at the fast corner.
+   * - figure
+     - reason
+   * - functional setup and hold slack of the block (run r10)
+     - They include the macros' read and write paths on the typical view.
+   * - clock arrivals at SS and FF (run r10), and with them the clock arcs of the
+       Liberty views
+     - The link and read-side trees drive the macros' clock pins, whose load comes
+       from the typical view.
+   * - power (145.9 mW) and static drop (run r10)
+     - Each macro is counted at 2.5 mW, not from its view.
+
+No data arc of a Liberty view passes through a macro, because every port is registered
+at its pin.
+
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - item
+     - run r10
+     - what it means for you
+   * - functional setup
+     - -3.6 ps at SS on one endpoint inside the block
+     - no change at the ports
+   * - shift-mode hold
+     - -121.9 ps at SS on 54 endpoints, and removal from ``rst_ctl_n`` by 50.9 ps
+     - shift at 100 MHz is not yet clean
+   * - slew and the ``scan_clk`` port buffer
+     - 89 pins over the limit at SS, and no port buffer on ``scan_clk``
+     - your ``scan_clk`` driver sees the wire to the root multiplexers directly
+   * - static drop
+     - 3.04% on VDD and 3.38% on VSS
+     - more than the 2% share
+
+The figures of the next run for these items are not recorded yet.
