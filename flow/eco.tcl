@@ -5,8 +5,12 @@ set build build/flow/results
 if {[info exists ::env(FLOW_BUILD)]} {
   set build $::env(FLOW_BUILD)
 }
-set_thread_count 10
 set step $::env(ECO_STEP)
+
+# Pin the thread count
+# The detailed route of a repair checks the whole block in its first pass and
+# held about 37 GB at six threads as at ten, so fewer threads only slow it.
+set_thread_count 10
 
 # Read the SS and FF views
 suppress_message STA 1212
@@ -88,30 +92,90 @@ if {$mode eq "shift"} {
   unset_dont_use {HB*xp67_ASAP7_75t_L}
 }
 
+# Count slew and load violations with the scan pins free
+# Sign-off checks the slew of every net, while repair leaves a constant net
+# alone, so the scan pins that this mode holds are freed for the count and
+# for the repair below.
+if {$mode eq "func"} {
+  set scan_ports [get_ports {scan_mode scan_en scan_clk scan_in*}]
+  set scan_value 0
+} else {
+  set scan_ports [get_ports scan_mode]
+  set scan_value 1
+}
+unset_case_analysis $scan_ports
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+set_case_analysis $scan_value $scan_ports
+puts "eco: $slew_violations slew and $capacitance_violations capacitance violations in $mode mode"
+
 # Keep a clean route
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_violations == 0 && $capacitance_violations == 0} {
   puts "eco: no violation in $mode mode, the routed database is kept"
   write_db $build/7_eco.odb
   puts "eco: wrote $build/7_eco.odb"
   exit
 }
 
-# Record every cell and its master before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+# List the signal pin shapes of a master
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
 }
+
+# List the cell pins of every signal net
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [$net getITerms]]
+  }
+  return $pins
+}
+
+# Record the fillers and remove them
+# The old fillers go back where no new or moved cell stands. Fillers placed
+# afresh differ all over the block, and the router then finds their M1
+# shapes against the old wires everywhere.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+
+# Record every cell and net
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [net_pins $block]
 
 # Repair on the extracted parasitics
 # The incremental global route keeps the routing stage's layers and
 # adjustments.
-remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
+if {$slew_violations > 0 || $capacitance_violations > 0} {
+  unset_case_analysis $scan_ports
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis $scan_value $scan_ports
+}
 if {$setup_slack < 0.0} {
   repair_timing -setup -skip_pin_swap
 }
@@ -174,35 +238,88 @@ if {$mode eq "shift"} {
 }
 
 # Legalize only new and resized cells
-# Every unchanged cell is locked around the legalization, so that the
-# routed wires of its neighbours stay where they are.
-set changed_nets {}
+# Every other cell is locked around the legalization, so that the routed
+# wires of its neighbours stay where they are.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $master} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed_nets [$net getName] $net
-    }
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "eco: [dict size $changed_nets] nets touch new or resized cells"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Reroute the touched nets
-dict for {name net} $changed_nets {
+# Find the nets whose pins changed or moved
+# A change of threshold flavour keeps every pin shape, so the wires of such
+# a cell stay.
+set db [ord::get_db]
+set new_cells 0
+set resized_cells 0
+set reroute {}
+set changed_rows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set place [list {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    incr new_cells
+  } else {
+    set old_master [lindex [dict get $cells_before $name] 0]
+    set old_place [lrange [dict get $cells_before $name] 1 end]
+    if {$old_master ne [$master getName]} {
+      incr resized_cells
+    }
+    if {$old_place eq $place
+        && [pin_shapes [$db findMaster $old_master]] eq [pin_shapes $master]} continue
+  }
+  set box [$inst getBBox]
+  dict lappend changed_rows [$box yMin] [list [$box xMin] [$box xMax]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set reroute $name [$block findNet $name]
+  }
+}
+puts "eco: $new_cells new cells, $resized_cells resized cells, [dict size $reroute] nets to reroute"
+
+# Put the old fillers back
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [$db findMaster $master_name]
+  set x_end [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $changed_rows $y]} {
+    foreach span [dict get $changed_rows $y] {
+      if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "eco: $restored of [llength $fillers] fillers put back"
+
+# Reroute them globally
+dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -211,17 +328,61 @@ dict for {name net} $changed_nets {
 global_route -end_incremental -allow_congestion
 check_placement
 
-# Refill and route in detail
+# Refill ahead of the detailed route
+# The decap cells carry M1 obstructions, which the router must see.
 set fill_masters {}
 foreach vt {L R SL} {
   foreach size {10 6 4 2 1} { lappend fill_masters DECAPx${size}_ASAP7_75t_$vt }
   lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill_masters
+check_placement
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-detailed_route -output_drc $build/7_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Route in detail
+# The router keeps every wire that is left and routes only the others, but
+# its first pass still checks the whole block. It can stop with DRT-1231 on
+# a pin of a net that the repair did not touch. That net's wire is then
+# destroyed, pin_access rebuilds the router's copy of the design from the
+# database, and the route starts over.
+set drc_report $build/7_eco_drc.rpt
+set route_options {-drc_report_iter_step 5 -verbose 1}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report {*}$route_options} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $messages -> pin]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "eco: $pin has no access point and no wire to remove"
+  }
+  set net [$iterm getNet]
+  puts "eco: no access point on $pin, [$net getName] is rerouted"
+  odb::dbWire_destroy [$net getWire]
+  dict set reroute [$net getName] $net
+  pin_access
+  set route_options {-drc_report_iter_step 5 -verbose 1 -no_pin_access}
+}
+
+# Fail on violations
+set violations 0
+set channel [open $drc_report]
+foreach line [split [read $channel] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $channel
+puts "eco: $new_cells new cells, $resized_cells resized cells, [dict size $reroute] nets rerouted,\
+  $violations violations after detailed route"
+if {$violations > 0} {
+  error "eco: $violations violations after detailed route, see $drc_report"
+}
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
