@@ -34,17 +34,28 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/$design.$corner.spef
 read_spef $out/$design.$corner.spef
 
-# Load the functional constraints without input drivers
+# Load the functional constraints without input drivers and output loads
 # write_timing_model would add the driving cell's delay to every arc, and the
-# chip's own driver is counted again at the top.
+# chip's own driver is counted again at the top. A load left in would be
+# counted in the base delay of every output and again at the top.
 set constraints [open constraints/func.sdc]
-set filtered [open $out/work/func_$corner.sdc w]
+set text ""
 foreach line [split [read $constraints] \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $filtered $line
+  if {![regexp {^\s*(set_driving_cell|set_load)} $line]} {
+    append text $line \n
   }
 }
 close $constraints
+
+# Time the AXI4-Lite ports on clk_core
+# write_timing_model relates arcs only to clocks defined on a port, and
+# clk_ctl is made inside the block, so its ports would get no arcs. Its
+# registers see clk_core through the gate, and the parent times them as
+# two-cycle paths on clk_core qualified by ctl_phase.
+regsub {create_generated_clock -name clk_ctl[^\n]*\\\n[^\n]*\n} $text {} text
+regsub -all {clk_ctl} $text clk_core text
+set filtered [open $out/work/func_$corner.sdc w]
+puts $filtered $text
 close $filtered
 set ::clock_tree_built 1
 read_sdc $out/work/func_$corner.sdc
