@@ -1,12 +1,13 @@
 Reedmace-XBAR design review
 ===========================
 
-The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second review worked the behaviour settled after that
-through the same way. Rows DR-20 to DR-22 are faults that the Murphi models found in
-the settled behaviour. Each row gives the failing case, its severity, the fix or the
-reason for none, and the testbench run, Murphi model, RTL assertion or flow run that
-covers it. The table names the checks, and their results are kept in the run records.
+The specification, with its floorplan and clocking, was reviewed against the
+requirements before design work by working concrete cases through it. A second review
+worked through the behaviour settled after that in the same way. Rows DR-20 to DR-22 are
+faults that the Murphi models found in the settled behaviour. Each row gives the failing
+case, its severity, the fix or the reason for none, and the testbench run, Murphi model,
+RTL assertion or flow run that covers it. The table names the checks, and their results
+are kept in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +55,8 @@ covers it. The table names the checks, and their results are kept in the run rec
      - Link 0 holds 16 credits when ``rst_core_n`` pulses alone. On release the ingress
        returns 16 more and the host overflows a queue.
      - high
-     - The plan kept the link's credit count across a core reset. DR-18 replaced this
-       with credits voided by ``rst_core_n`` at both ends.
+     - The first fix kept the link's credit count across a core reset. DR-18 replaced
+       it with credits voided by ``rst_core_n`` at both ends.
      - run reset_core, ``model/credits.m``
    * - DR-06
      - A read response is pending when ``rst_ctl_n`` is asserted. The synchronously
@@ -79,8 +80,8 @@ covers it. The table names the checks, and their results are kept in the run rec
        logic up to 1,222 ps after the edge, so the parent can see it one core cycle
        late and misplace ``clk_ctl``.
      - high
-     - ``ctl_phase`` is the divider's own ``clk_core`` flop at the west pin, timed on
-       ``clk_core`` with 500 ps.
+     - ``ctl_phase`` is driven by the divider flop itself, on ``clk_core`` at the west
+       pin, and is timed on ``clk_core`` with 500 ps.
      - sign-off timing of ``ctl_phase``, ``ctl_phase`` check in every run
    * - DR-09
      - The pin buffer and an AO22 multiplexer take about 61 ps at SS, not 40, and the
@@ -102,7 +103,7 @@ covers it. The table names the checks, and their results are kept in the run rec
      - Below 48 um the macros (4,494 um\ :sup:`2`) and 7,520 link-side flops fill 64%
        before logic, while the vault band holds 20%.
      - medium
-     - Bands are sized from their own cell area, none above about 55%.
+     - Each band is sized from the cell area that it holds, none above about 55%.
      - floorplan check script (utilization per band), density map of the first
        placement
    * - DR-12
@@ -110,8 +111,8 @@ covers it. The table names the checks, and their results are kept in the run rec
        565 usable horizontal tracks after straps.
      - medium
      - The read-data buses run on M6 and M7 over the macro row.
-     - congestion map of the global route in run r08: no overflow, the macro row mostly
-       under 60% and the north half at 80 to 100%
+     - congestion map of the global route in run r08 (no overflow, the macro row mostly
+       under 60%, the north half at 80 to 100%)
    * - DR-13
      - The latency table summed to 11.5 + ``OQ_DEPTH`` core cycles, while the text
        said 13.5.
@@ -128,9 +129,9 @@ covers it. The table names the checks, and their results are kept in the run rec
    * - DR-15
      - A slow vault has an empty pool, link 0 has a five-flit head for it, link 1
        streams one-flit packets to it, and links 2 and 3 are idle. The grant pointer
-       rests at idle link 2, so the rule that reserved the vault only for the exact
-       link the pointer names never reserves it. Link 1 takes every credit, the pointer
-       returns to 2, and link 0 waits for ever.
+       rests at idle link 2, and the rule that reserved the vault only for the link
+       that the pointer names does not reserve it. Link 1 takes every credit, the
+       pointer returns to 2, and link 0 waits for ever.
      - high
      - The vault is reserved for the first link at or after the pointer that has a
        waiting head. Fixed.
@@ -178,7 +179,7 @@ covers it. The table names the checks, and their results are kept in the run rec
      - The vault also stays reserved while the first waiting link is connected to
        another vault. The vault can then idle for up to four cycles. Fixed.
      - ``model/allocator.m``. Runs starve and hot_vault passed on the RTL with the
-       lapsing rule too, so only the model shows the fault.
+       lapsing rule too, and only the model shows the fault.
    * - DR-21
      - Link 0 commits two one-flit packets for vault 0, and ``rst_lnk0_n`` is asserted
        in the link cycle after the second tail. Flush done reaches the link before its

@@ -17,7 +17,7 @@ Figures in this guide come from run r10 unless another run is named.
 Pins
 ----
 
-Every pin sits on a routing track at the die edge. The LEF view gives the exact
+Every pin sits on a routing track at the die edge. The LEF view gives the pin
 positions, and the order along each edge is fixed by the floorplan.
 
 .. list-table::
@@ -36,8 +36,8 @@ positions, and the order along each edge is fixed by the floorplan.
        ``lnki_credit[3]``.
    * - north
      - M5 and M7
-     - Vault ports 0 to 15 from west to east, each spread over its own sixteenth of
-       the core width in the order ``vaultv_flit[0]`` to ``vaultv_flit[127]``,
+     - Vault ports 0 to 15 from west to east, each spread over one sixteenth of the
+       core width in the order ``vaultv_flit[0]`` to ``vaultv_flit[127]``,
        ``vaultv_valid``, ``vaultv_sop``, ``vaultv_eop``, ``vaultv_credit``. The
        first pin of each port is on M5, and the layers alternate from there.
    * - west, from the south end
@@ -97,29 +97,30 @@ above. The Liberty views do this for you, because their arcs start at the clock 
 The AXI4-Lite port is timed on ``clk_ctl``, which exists only inside the block. Run
 your AXI4-Lite master on ``clk_core``, sample ``ctl_phase`` on ``clk_core``, and use it
 as the clock enable of every AXI4-Lite flop of the master, both those that drive the
-block and those that capture its outputs. ``ctl_phase`` is 1 in exactly the core
-cycles that end with a ``clk_ctl`` rising edge, so every transfer starts and ends on a
-``clk_ctl`` edge. Each AXI4-Lite path is then a two-cycle path on ``clk_core`` within
+block and those that capture its outputs. ``ctl_phase`` is 1 only in the core cycles
+that end with a ``clk_ctl`` rising edge, and every transfer therefore starts and ends
+on a ``clk_ctl`` edge. Each AXI4-Lite path is then a two-cycle path on ``clk_core`` within
 the 1,000 ps port budget, and ``ctl_phase`` itself is a one-cycle path on ``clk_core``
 within 500 ps. It comes straight from the divider flop, which is placed at its pin.
 
 The divider runs through every reset. Its phase is set once, when the core leaves
 reset while ``rst_ctl_n`` is still low, and that one ``clk_ctl`` period lasts three core
-cycles. A later reset of ``rst_core_n`` alone or ``rst_ctl_n`` alone never moves the
-phase. Your master therefore needs no reset of its own when the core is reset.
+cycles. A later reset of ``rst_core_n`` alone or ``rst_ctl_n`` alone does not move the
+phase, and your master therefore need not be reset when the core is reset.
 
 
 Resets
 ------
 
-Every reset pin is active low, asserted asynchronously and released through a
-synchronizer on its own clock. Hold each pin low for at least 8 cycles of every clock
-that its logic runs on, which for ``rst_core_n`` includes the link clocks. At power-up,
-start all clocks with ``scan_mode`` and ``scan_en`` at 0 and every reset low. Release
-``rst_core_n`` first and ``rst_ctl_n`` at least 64 ``clk_core`` cycles later, and keep
-the AXI4-Lite master in reset until ``rst_ctl_n`` is released. The link resets can be released in any order
-at any time. Whenever ``rst_core_n`` and ``rst_ctl_n`` are low together, release them
-in the same order and at least as far apart.
+Each reset pin is active low, asserted asynchronously and released through a
+synchronizer on the clock of its domain. Hold each pin low for at least 8 cycles of
+every clock that its logic runs on, which for ``rst_core_n`` includes the link clocks.
+At power-up, start all clocks with ``scan_mode`` and ``scan_en`` at 0 and all resets
+low. Release ``rst_core_n`` first and ``rst_ctl_n`` at least 64 ``clk_core`` cycles
+later, and keep the AXI4-Lite master in reset until ``rst_ctl_n`` is released. The link
+resets can be released in any order at any time. Whenever ``rst_core_n`` and
+``rst_ctl_n`` are low together, release them in the same order and at least as far
+apart.
 
 Keep every link clock running while ``rst_core_n`` is low and until each link has
 returned its window, because the core leaves reset only after every ingress has
@@ -137,8 +138,8 @@ off a packet in transfer, and the controller must discard it.
      - Clear the credit counter of every link when the pin falls, and ignore
        ``lnki_credit`` while it is low.
      - The core leaves reset within 32 ``clk_core`` cycles of the release. A link
-       whose own reset is high returns its first credit within 64 ``clk_lnki`` cycles
-       of the release.
+       whose ``rst_lnki_n`` is high returns its first credit within 64 ``clk_lnki``
+       cycles of the release.
    * - ``rst_lnki_n``
      - Clear the counter of link i when the pin falls, and ignore ``lnki_credit``
        while it is low. The other links keep theirs.
@@ -165,10 +166,10 @@ Only shift mode is specified. The 16 chains run from ``scan_in[c]`` to ``scan_ou
 each within one clock domain and at most 1,200 flops long. They are stitched in
 placement order and never end on a synchronizer's first stage, and synchronizer flops
 are left out of them. Every scan flop drives its chain from an inverting output, and a
-chain of odd length therefore shows its input inverted. The chain list that stitching writes
-gives the domain, length and end flops of each chain. In run r10
-the longest chain held 1,038 flops, and the shift simulation passed every chain in
-1,520 cycles on the stitched netlist. It has not been run on the routed netlist.
+chain of odd length therefore shows its input inverted. The chain list that stitching
+writes gives the domain, length and end flops of each chain. In run r10 the longest
+chain held 1,038 flops, and the shift simulation passed every chain in 1,520 cycles on
+the stitched netlist. It has not been run on the routed netlist.
 
 .. list-table:: Pins during shift
    :header-rows: 1
@@ -197,31 +198,30 @@ test, because the functional constraints assume it.
 Supply
 ------
 
-The block has one supply pair, VDD and VSS. Its grid has M1 and M2 rails, straps on
-M5, M6 and M7 and a mesh of 1.6 um straps on M8 and M9. The M9 straps run from south to
-north, and your supply connects to them. Connect your supply to every M9 strap of each
-net at three rows, 23.355, 67.365 and 111.375 um above the die's south edge. These
-are the crossings of a parent grid taken at a 43.2 um pitch, with the rows spread
-evenly over the core's height. The feed-point table ``signoff/power_sources.toml``
-lists every point (108 on VDD and 75 on VSS), and ``make power-sources`` writes it
-from the final database. Take the points from that table and not from the LEF view.
-The LEF view marks as pins only the M9 straps of the grid built before placement, and
-the two VDD straps and one VSS strap that the final stage adds in each 21.6 um pitch
-are not pins, although the drop analysis feeds them too. If your straps cross the
-block elsewhere, its drop figures no longer hold, and the analysis must run again at
-your rows.
+The block has one supply pair, VDD and VSS. Its grid has M1 and M2 rails, straps on M5,
+M6 and M7 and a mesh of 1.6 um straps on M8 and M9. The M9 straps run from south to
+north. Connect your supply to every M9 strap of each net at three rows, 23.355, 67.365
+and 111.375 um above the die's south edge. These are the crossings of a parent grid
+taken at a 43.2 um pitch, with the rows spread evenly over the core's height. The
+feed-point table ``signoff/power_sources.toml`` lists every point (108 on VDD and 75 on
+VSS), and ``make power-sources`` writes it from the final database. Take the points from
+that table and not from the LEF view. The LEF view marks as pins only the M9 straps of
+the grid built before placement, and the two VDD straps and one VSS strap that the final
+stage adds in each 21.6 um pitch are not pins, although the drop analysis feeds them
+too. If your straps cross the block elsewhere, its drop figures no longer hold, and the
+analysis must run again at your rows.
 
 Sign-off takes the feed points as ideal sources, and the block's static drop is
-therefore counted from its M9 straps. The drops of the two levels add. Leave the block 2% of the supply on
-each rail (14 mV at the typical 0.7 V), and keep the drop of your own grid up to those
-straps within the chip budget less that share. In run r10 the block measured 3.04% on
-VDD (21.3 mV) and 3.38% on VSS (23.7 mV), at 145.9 mW, which is more than its share.
-The grid of the next run has denser M7 straps, and its drop is not recorded yet. Until
-the block is within 2%, plan your grid with the figures of run r10.
+therefore counted from its M9 straps. The drops of the two levels add. Leave the block
+2% of the supply on each rail (14 mV at the typical 0.7 V), and keep the drop of your
+grid up to those straps within the chip budget less that share. In run r10 the block
+measured 3.04% on VDD (21.3 mV) and 3.38% on VSS (23.7 mV), at 145.9 mW, which is more
+than its share. The grid of the next run has denser M7 straps, and its drop is not
+recorded yet. Until the block is within 2%, plan your grid with the figures of run r10.
 
 
-Timing views
-------------
+Hand-off views
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ Timing views
    * - view
      - contents
    * - GDS
-     - Final layout. The macros are empty, because the kit has no layout for them.
+     - Final layout. The macros are empty, because the PDK has no layout for them.
    * - LEF
      - Abstract with the pins and one obstruction over each layer used
    * - Liberty
@@ -246,21 +246,22 @@ Timing views
      - Arrival of ``clk_core`` at each regional gate and at the leaves, at SS and FF
 
 ``make views`` wrote the eleven files of these views, all but the trunk report, from
-the final database of run r10. Each Liberty view was written in a session of its own
+the final database of run r10. Each Liberty view was written in a separate session
 from the extracted parasitics of its corner, because with several corners loaded every
 view took the slow corner's clock to output, which would hide hold misses at your
-level. Time each corner with its own view, and use only views of the final database,
-because the clock latency of an earlier database differs from the routed one.
+level. Time each corner with the view of that corner, and use only views of the final
+database, because the clock latency of an earlier database differs from the routed
+one.
 
-The Liberty views leave out the driving cell of the block's inputs, and your own driver
-is counted once, at your level. The block was closed with external delays up to the
-port budgets of the interface (510 ps on the links, 610 ps on the vaults, 1,000 ps on
+The Liberty views leave out the driving cell of the block's inputs, and your driver is
+counted once, at your level. The block was closed with external delays up to the port
+budgets of the interface (510 ps on the links, 610 ps on the vaults, 1,000 ps on
 AXI4-Lite and 500 ps on ``ctl_phase``) and with a minimum external delay of 0 on every
 data port, both counted from the mean clock arrival at its port registers. Keep your
-setup paths within those budgets, and keep your hold paths above 0 with a margin of
-your own, because the block's own hold margin is small. In run r10 its worst functional
-hold was +6.6 ps at FF, and functional setup missed by 3.6 ps at SS on one endpoint
-inside the block. The views of the next run replace those of run r10.
+setup paths within those budgets, and keep your hold paths above 0 with a margin at your
+level, because the hold margin inside the block is small. In run r10 the block's worst
+functional hold was +6.6 ps at FF, and functional setup missed by 3.6 ps at SS on one
+endpoint inside the block. The views of the next run replace those of run r10.
 
 
 Estimates

@@ -247,21 +247,21 @@ The link clocks are asynchronous to ``clk_core`` and to each other. ``clk_ctl`` 
 synchronous to ``clk_core``. It is not a pin, and you find its edges from
 ``ctl_phase``.
 
-``ctl_phase`` is launched on ``clk_core``. It is 1 in exactly the core cycles that end
-with a ``clk_ctl`` rising edge and toggles in every core cycle. A ``clk_core`` edge at
-which you sample ``ctl_phase`` as 1 is also a ``clk_ctl`` rising edge. Drive the AXI4-Lite
-inputs from those edges, hold them for two core cycles, and sample the AXI4-Lite
-outputs at the same edges.
+``ctl_phase`` is launched on ``clk_core``. It is 1 in the core cycles that end with a
+``clk_ctl`` rising edge, 0 in all others, and toggles in every core cycle. A
+``clk_core`` edge at which you sample ``ctl_phase`` as 1 is also a ``clk_ctl`` rising
+edge. Drive the AXI4-Lite inputs from those edges, hold them for two core cycles, and
+sample the AXI4-Lite outputs at the same edges.
 
 The divider toggles through every reset. Its phase is set only when the core comes
 out of reset while the control reset is still asserted, which is the power-up order
 given under `Power-up`_. The set takes place after ``rst_core_n`` is released and no
 later than the core's release, and it makes ``ctl_phase`` 0 in the following core
 cycle. ``ctl_phase`` can then stay 0 for two core cycles in a row, and one ``clk_ctl``
-period lasts three core cycles. This is the only exception to the toggle
-rule. A reset of ``rst_core_n`` alone or ``rst_ctl_n`` alone never moves the phase.
-Until the first phase set after power-up, ``ctl_phase`` and ``clk_ctl`` have no
-defined phase.
+period lasts three core cycles. This is the only exception to the toggle rule. A
+reset of ``rst_core_n`` alone or ``rst_ctl_n`` alone does not move the phase. Until
+the first phase set after power-up, ``ctl_phase`` and ``clk_ctl`` have no defined
+phase.
 
 
 Packets
@@ -333,11 +333,11 @@ The block counts the credits outstanding, which are the credits it has returned 
 the flits it has received with a credit. The count includes credits still on their way
 to the host. Each link has 16 queues of 16 slots, one queue for each vault. The block
 keeps the outstanding count at or below the free slots of the link's fullest queue.
-A queue can never overflow, and no credit is returned while any of the link's queues
-is full. Whenever the outstanding count is below that bound, the block returns
-credits. When the link stops sending, the host therefore holds exactly 16 credits
-within 32 link cycles after the last of its flits has been delivered or dropped. The
-host never holds more than 16.
+A queue cannot overflow, and no credit is returned while any of the link's queues is
+full. Whenever the outstanding count is below that bound, the block returns credits.
+When the link stops sending, the host therefore holds the full 16 credits within 32
+link cycles after the last of its flits has been delivered or dropped. The host never
+holds more than 16.
 
 ``rst_lnki_n`` and ``rst_core_n`` both void the link's credits. After either reset the
 host's count is taken as zero. The host must clear its counter when either reset is
@@ -357,7 +357,7 @@ Framing and bad packets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The ingress judges each flit that it samples while the link and the core are out of
-reset. Each condition in the table sets its own bit, so one flit can set several.
+reset. Each condition sets the bit given in the table, and one flit can set several.
 
 .. list-table::
    :header-rows: 1
@@ -393,13 +393,13 @@ While the ingress discards, flits without ``lnki_sop`` are dropped and do not se
 STRAY, although a flit without a credit still sets CREDIT. A flit that passes every
 condition is stored, and the packet is committed with its length-th flit.
 
-Packets are committed at their tail only, so the core never sees part of a packet. A
-dropped packet never reaches a vault and is not counted in PKT_COUNT. Its slots are
-freed, and each dropped flit that arrived with a credit has its credit returned.
-Packets before and after it, on its own link and on the others, are delivered
+Because packets are committed at their tail only, the core does not see part of a
+packet. A dropped packet never reaches a vault and is not counted in PKT_COUNT. Its
+slots are freed, and each dropped flit that arrived with a credit has its credit
+returned. Packets before and after it, on the same link and on the others, are delivered
 normally.
 
-The CREDIT check compares against the block's own count, which already includes the
+The CREDIT check compares against the block's count, which already includes the
 credits driven in the previous link cycle. A flit sent while the host's counter is zero
 is therefore an error only when no credit is on its way to the host. To provoke the
 error you can hold back the credits of the vault that the link's packets go to.
@@ -434,7 +434,7 @@ has received, at any later time.
 The pool of vault v is INIT_CREDITS less the slots that the vault holds, which are the
 flits matched to it less the credits it has returned. It follows these rules:
 
-* While the core is in reset the vault holds no slot, so the pool loads INIT_CREDITS in
+* While the core is in reset the vault holds no slot, and the pool loads INIT_CREDITS in
   each cycle. Because INIT_CREDITS is itself reset with the core, the pools start from
   its reset value. Credits presented while the core is in reset are ignored.
 * A new INIT_CREDITS applies to every pool from the core edge after the write takes
@@ -446,9 +446,9 @@ flits matched to it less the credits it has returned. It follows these rules:
   n + 2.
 * The pool loses the length of a packet at the edge that ends the cycle in which the
   packet is matched, which is the edge that loads the match register.
-* A credit added at the edge that charges a match also applies, so at that edge the pool
-  changes by one less than the packet's length. Two credits in consecutive cycles can
-  therefore release two one-flit packets in consecutive cycles.
+* A credit added at the edge that charges a match also applies, and at that edge the
+  pool changes by one less than the packet's length. Two credits in consecutive cycles
+  can therefore release two one-flit packets in consecutive cycles.
 * A match uses the registered pool value, which does not yet include a credit added at
   the end of the same cycle.
 * A credit added at an edge before which the vault holds no slot would take the pool
@@ -477,8 +477,8 @@ cycle's match when all of these hold:
 * vault v is not reserved for another link.
 
 Each vault grants the first requesting link at or after its grant pointer, in round
-robin order over the four links. The link clocks are asynchronous to the core, so two
-links that send to one vault in the same link cycle can request it in different core
+robin order over the four links. Because the link clocks are asynchronous to the core,
+two links that send to one vault in the same link cycle can request it in different core
 cycles, and their order at the vault is free. The grant pointer decides the order only
 among packets that wait for the vault together, for example behind a pool that covers
 none of them. Each link then accepts the first granting vault at or after its accept
@@ -521,8 +521,8 @@ The uncontended latency is at most 16 core cycles. It is measured for a one-flit
 on an otherwise idle block whose vault pool covers the packet, from the ``clk_lnki``
 edge that samples the flit to the ``clk_core`` edge after which ``vaultv_valid`` shows
 it. The time between the two edges is divided by the ``clk_core`` period and rounded up
-to a whole cycle. A longer packet is committed at its tail, so its header appears later
-by the time between its first and last flit at the link.
+to a whole cycle. Because a longer packet is committed at its tail, its header appears
+later by the time between its first and last flit at the link.
 
 The block accepts one flit per link cycle on all four links at once (3.5 flits per
 core cycle) when the hosts send one-flit packets to uniformly random vaults,
@@ -664,7 +664,7 @@ a packet's header has appeared at ``vaultv_sop`` includes that packet, and it ca
 include packets matched but not yet delivered. Once the block is idle, PKT_COUNT v
 equals the packets delivered to vault v since the core left reset.
 
-Each link steers by its own copy of HASH_SEL. A new value reaches the copy through a
+Each link steers by a local copy of HASH_SEL. A new value reaches the copy through a
 handshake and applies from the link's next packet boundary. A packet whose header is
 sampled 16 or more link cycles after the write response uses the new value. A packet
 whose header is sampled before the edge at which the write takes effect uses the old
@@ -773,7 +773,7 @@ appears, and no packet queued before the assertion reaches a vault after the rel
 After ``rst_core_n`` is released, the core leaves reset once each ingress has
 acknowledged, through a synchronizer, that it is held and clear. This takes at most 32
 ``clk_core`` cycles and does not wait for a link reset that is still asserted. The
-ingresses then leave the hold and return full windows. A link whose own reset is
+ingresses then leave the hold and return full windows. A link whose ``rst_lnki_n`` is
 high returns its first credit within 64 ``clk_lnki`` cycles of the release.
 
 The AXI4-Lite slave keeps working across a core reset, and ``clk_ctl`` keeps its phase.
@@ -796,11 +796,11 @@ committed pointer of its queue, and it then returns a full window. This ends wit
 ``clk_lnki`` cycles of the release of ``rst_lnki_n``. The other links and the vaults
 continue without a pause. The LINK_ERROR bits of link i are cleared.
 
-The core sees the reset through a synchronizer, so whether a committed packet is matched
-between the assertion and the start of the flush is free. A packet that is not matched
-by then is dropped, for example one whose vault's pool does not cover it. Each packet
-that link i sent before the reset is therefore delivered whole or not at all, and never
-twice. Packets sent after the first credit that follows the reset are delivered
+Because the core sees the reset through a synchronizer, whether a committed packet is
+matched between the assertion and the start of the flush is free. A packet that is not
+matched by then is dropped, for example one whose vault's pool does not cover it. Each
+packet that link i sent before the reset is therefore delivered whole or not at all, and
+never twice. Packets sent after the first credit that follows the reset are delivered
 normally.
 
 Control reset
@@ -821,9 +821,9 @@ completes normally.
 Resets together
 ~~~~~~~~~~~~~~~
 
-A core reset includes everything that a link reset does, so a link reset during a core
-reset changes nothing more, and a core reset during a link flush ends the flush with
-empty queues. Whenever ``rst_core_n`` and ``rst_ctl_n`` are low together, release
+Because a core reset includes everything that a link reset does, a link reset during a
+core reset changes nothing more, and a core reset during a link flush ends the flush
+with empty queues. Whenever ``rst_core_n`` and ``rst_ctl_n`` are low together, release
 ``rst_ctl_n`` at least 64 ``clk_core`` cycles after ``rst_core_n``. The core then leaves
 reset while the control reset is still asserted, and the divider phase is set as
 described under `Clocks`_.
@@ -835,9 +835,8 @@ Start all clocks, with ``scan_mode`` and ``scan_en`` at 0, and hold all reset pi
 low. Release ``rst_core_n`` first, and ``rst_ctl_n`` at least 64 ``clk_core`` cycles
 later. The link resets can be released in any order and at any time. The phase of
 ``clk_ctl`` is set as the core comes out of reset, and from then ``ctl_phase`` is
-valid.
-The AXI4-Lite outputs are low from 2 ``clk_ctl`` cycles after that until the slave
-leaves reset.
+valid. The AXI4-Lite outputs are low from 2 ``clk_ctl`` cycles after that until the
+slave leaves reset.
 
 
 Modes

@@ -87,17 +87,17 @@ freed slots become link credits.
        regional gates, ``ctl_phase``
 
 SRAMs, clock gates, clock multiplexers and synchronizers are placed behind wrappers
-(``voq_ram``, ``clk_gate``, ``clk_mux``, ``sync_2ff``, ``sync_reset``). No ASAP7 scan
-flop has an asynchronous reset, so every flop outside the reset and data
-synchronizers has a synchronous reset.
+(``voq_ram``, ``clk_gate``, ``clk_mux``, ``sync_2ff``, ``sync_reset``). Because no ASAP7
+scan flop has an asynchronous reset, all flops outside the reset and data synchronizers
+have a synchronous reset.
 
 
 Packets and queues
 ------------------
 
 The packet format, vault select, link credits, framing rules and pools are specified
-in the *Reedmace-XBAR interface*, sections Packets, Link port and Vault port. The
-mechanisms behind them are these.
+in the *Reedmace-XBAR interface*, sections Packets, Link port and Vault port, and are
+not repeated here.
 
 Each link has 16 queues of 16 slots. Queue q owns slots 16q to 16q+15. Bank b (macros
 2b and 2b+1) holds slots 128b to 128b+127, and macro 2b+h holds bits 64h to 64h+63, so
@@ -112,16 +112,15 @@ tail, however long the packet is. A multi-flit commit of a slot pointer would ch
 several Gray bits on one edge. The core finds each packet's length in the head-length
 store, which it reads only behind the crossed count. The read pointer crosses back in
 Gray code, one step per flit read. A bad packet is removed by rewinding the speculative
-pointer to the committed pointer. RTL assertions check that every Gray register changes
-in at most one bit per edge.
+pointer to the committed pointer.
 
 The link credit window is bounded by the free slots of the fullest queue because the
 host does not know which queue its next flit will enter. Under uniform traffic each
 queue holds under one flit on average, and the window stays far above the credit loop
 of a few link cycles.
 
-The allocator keeps its own request state for each queue: a waiting flag, the head
-length and the next length. The waiting flags, the link and vault busy flags and the
+For each queue the allocator keeps a request state of a waiting flag, the head length
+and the next length. The waiting flags, the link and vault busy flags and the
 round-robin pointers are all registered, and each pointer is kept as the mask of the
 positions at or after it. Each pool holds the slots its vault has taken and shows
 INIT_CREDITS less that number, together with registered flags that it covers 1, 2, 3, 4
@@ -130,18 +129,18 @@ grant, accept, pointer update and next request therefore starts from flops and c
 inside the allocator in one cycle. The registered waiting flag costs one cycle of
 latency, because a new commit is seen one cycle after its count has crossed.
 
-The reservation rule in the interface replaces two earlier rules. The plan reserved a
-vault only for the exact link named by the grant pointer. With a slow vault and an
+The reservation rule in the interface replaces two earlier rules. The first reserved a
+vault only for the link named by the grant pointer. With a slow vault and an
 empty pool, that rule let a stream of one-flit packets from one link pass a five-flit
 head packet of another for ever, because the pointer kept moving past the waiting link
-(DR-15). The rule now takes the first waiting link at or after the pointer. The next
+(DR-15). The rule now takes the first waiting link at or after the pointer. The second
 rule reserved the vault only while the pool did not cover that link's head. The Murphi
 model of the allocator found that this reservation lapses when the pool reaches the
 head's length in a cycle in which the waiting link is reading a packet for another
 vault. The next link in the order then takes the vault, the pointer moves past the
 waiting link, and the pattern can repeat without bound (DR-20). The vault therefore
 also stays reserved while the first waiting link is connected to another vault. Under
-one-flit traffic a link is never held when a match is made, so the line rate is not
+one-flit traffic no link is held when a match is made, and the line rate is not
 affected.
 
 
@@ -186,7 +185,7 @@ measurement taken from the edge that samples the flit. The largest value measure
 the testbench's latency run is the figure that counts. With the RTL at commit b954c9f
 and ``OQ_DEPTH`` = 1, that run measured 12 core cycles.
 
-The output queue is a shift pipeline, and every flit passes through each entry in
+The output queue is a shift pipeline, and each flit passes through all of its entries in
 order. There is no back-pressure from a vault, because the pool already holds the
 slots.
 
@@ -198,9 +197,9 @@ Each link has four ``fakeregfile_128x64`` macros (128 words of 64 bits, separate
 and write clocks, 8.36 x 33.6 um, every pin on one long edge in M4). The write clock is
 ``clk_lnki``, and the read clock comes from the link's read-side gate. A slot is read
 only after its committed packet count has crossed, and rewritten only after its read
-pointer has crossed back, so a read and a write never meet on one word. The kit's
-Verilog model of the macro has the wrong ports, so the project has its own model with
-the macro's pin names.
+pointer has crossed back, so a read and a write never meet on one word. Because the
+PDK's Verilog model of the macro has the wrong ports, the project uses a model written
+with the macro's pin names.
 
 The macro has only a typical Liberty view (218 ps clock to output, 50 ps setup and
 hold), and sign-off applies a 10% derate to it. Every figure below that rests on this
@@ -245,30 +244,32 @@ cleared. A read-side gate is enabled while a read of its link is pending or in f
 Both kinds are enabled during core reset, because their flops have synchronous resets,
 and a read-side gate also during its link's flush. Gate enables start at the
 registered match and must reach the gates at the north edge within one cycle, against
-each gate's own early clock.
+the early clock of each gate.
 
 The allocator, pools, packet-count synchronizers, packet counters and vault credit
 input flops are not gated. Their leaf trees start from trunk points of the same length
 as the gates' inputs (an H-tree endpoint, or a matched delay for the allocator at the
-centre), and pass a buffer matched to the gate, so gated and ungated leaves arrive
-together. Without this the allocator's leaves arrived about 110 ps before the gated
-leaves. An ungated group of more than 400 flops is split across its longer side into two
-branches, each with its own buffer, because one tree over about 800 flops needed a level
-more than the gated trees and set the latest ``clk_core`` arrival. The gated flops are the vault ports and the read sides without their
-synchronizers, about 5,500 of about 7,600 ``clk_core`` flops (72%, estimated at
-``OQ_DEPTH`` = 1).
+centre), and pass a buffer matched to the gate, so that gated and ungated leaves arrive
+together. The design review found that without this the allocator's leaves arrive
+about 110 ps before the gated leaves (DR-10). An ungated group of more than 400 flops is
+split across its longer side into two branches, each with a separate buffer. In run r09
+one tree over about 800 flops needed a level more than the gated trees and set the
+latest ``clk_core`` arrival. The gated flops are the vault ports and the read sides
+without their synchronizers, about 5,500 of about 7,600 ``clk_core`` flops (72%,
+estimated at ``OQ_DEPTH`` = 1).
 
 A ninth gate on the trunk, in the west, makes ``clk_ctl`` from an enable that toggles in
 every core cycle. ``clk_ctl`` is declared as a generated clock at the gate's output. The
 divider flop is also the ``ctl_phase`` output flop, placed at the west pin and timed on
-``clk_core``. It toggles through every reset, and its phase is set only when the synchronized
-release of ``rst_core_n`` arrives while the synchronized control reset is asserted. The phase set can only
-lengthen one ``clk_ctl`` period, so ``clk_ctl`` never stops and never runs at the core
-rate. The link clocks have small local trees from their own pins.
+``clk_core``. It toggles through every reset, and its phase is set only when the
+synchronized release of ``rst_core_n`` arrives while the synchronized control reset is
+asserted. The phase set can only lengthen one ``clk_ctl`` period, and ``clk_ctl``
+therefore neither stops nor runs at the core rate. The link clocks have small local
+trees from their pins.
 
 Insertion delay is the main risk. The farthest gate (vaults 12 to 15) is about 310 um
-of Manhattan wire from the corner, and ASAP7 has no clock multiplexer cell, so the scan
-multiplexer is an AO22. Insertion is measured at the slow corner with the 5% late
+of Manhattan wire from the corner, and the scan multiplexer is an AO22 because ASAP7
+has no clock multiplexer cell. Insertion is measured at the slow corner with the 5% late
 derate.
 
 .. list-table:: ``clk_core`` insertion budget
@@ -293,12 +294,12 @@ derate.
 The budget is met only with SLVT cells on the whole clock path (a few hundred cells,
 well inside the SLVT cap), the wide rule on M6 and M7, and gates at their groups'
 centroids so that the leaf trees stay at two or three levels. The ``clk_ctl`` gate sits
-on the trunk much closer to the root, and its leaf tree serves only the registers, so
-it has margin against its own limit.
+on the trunk much closer to the root, and its leaf tree serves only the registers. It
+therefore has margin against its limit.
 
 Global placement alone spreads a read side's registers up to 100 um north of its macros,
-and their leaf tree then takes about 150 ps. The flow therefore presses each link's
-read-side registers into a 20 um band above its macros after global placement.
+and their leaf tree then takes about 150 ps (run r04). The flow therefore presses each
+link's read-side registers into a 20 um band above its macros after global placement.
 
 
 Resets and modes
@@ -310,9 +311,9 @@ Every gate that a domain's flops sit behind is enabled while that reset is asser
 
 ``core_reset`` holds the core in reset after the release of ``rst_core_n`` until every
 ingress has acknowledged through a synchronizer that it is held and clear. Each ingress
-receives the hold through its own synchronizer, empties its queue state, voids its
-credits and acknowledges. A link reset leaves the committed pointers, packet counts and
-head-length store alone, so the core never sees a count jump. The link signals the
+receives the hold through a synchronizer, empties its queue state, voids its credits
+and acknowledges. A link reset leaves the committed pointers, packet counts and
+head-length store alone, so that the core does not see a count jump. The link signals the
 reset to ``voq_read``, which finishes a packet in transfer, steps its read pointers up to
 the committed pointers one flit per cycle and returns a flush-done signal. The committed
 pointers are read by the core only during the flush, while the link holds them still.
@@ -320,8 +321,8 @@ The link leaves reset, and returns its window, once it has seen flush done and i
 synchronized copy of every read pointer equals the queue's committed pointer. The
 second condition is needed because flush done can arrive ahead of the last read-pointer
 steps, and the window would then be returned over slots still in use (DR-21). The
-behaviour of each reset at the ports is given
-in the *Reedmace-XBAR interface*, section Resets.
+behaviour of each reset at the ports is given in the *Reedmace-XBAR interface*, section
+Resets.
 
 In shift mode ``scan_mode`` selects ``scan_clk`` at every root, every gate opens through
 its test enable, and each reset synchronizer is bypassed to its pin. The 16 chains stay
@@ -330,21 +331,22 @@ order, and never end on a synchronizer's first stage. Synchronizer flops are lef
 the chains.
 
 Because one clock then reaches every domain, the paths between domains are timed for
-hold in shift mode. The tester holds every reset pin high throughout shift, so the paths
-from the reset pins through the bypass carry no edge there, and the shift constraints
-hold those pins at 1. The ``clk_core`` tree has about 330 ps of insertion and the link
-trees about 180 ps. Before any repair, the shift stage therefore carries ``scan_clk``
-along the south edge to the five root multiplexers with repeaters at most 40 um apart,
-and delays each early domain with buffers ahead of its multiplexer until the leaves of
-every domain see ``scan_clk`` within about 10 ps of each other. On the tree of run r10
-this took the worst shift-mode hold slack from -122 to -56 ps before repair, with 40
-buffers in the scan clock. Hold is then repaired on the shift constraints alone, slew is
-repaired with a 10% margin, and the functional repair at global route recovers setup.
-The repair leaves ``scan_en`` free, because a clock gate whose test enable is held at 1
-passes no clock edge in OpenSTA, and the gated registers would then go untimed.
-On the routed database, the shift round of the ECO holds the cells and nets of every
-functional path within 50 ps of its limit, because a crossing shares its capture flop
-with paths inside ``clk_core``.
+hold in shift mode. Because the tester holds every reset pin high throughout shift, the
+paths from the reset pins through the bypass carry no edge there, and the shift
+constraints hold those pins at 1. The ``clk_core`` tree has about 330 ps of insertion
+and the link trees about 180 ps. Before any repair, the shift stage therefore carries
+``scan_clk`` along the south edge to the five root multiplexers with repeaters at most
+40 um apart, and delays each early domain with buffers ahead of its multiplexer until
+the leaves of every domain see ``scan_clk`` within about 10 ps of each other. On the
+tree of run r10 this took the worst shift-mode hold slack from -122 to -56 ps before
+repair, with 40 buffers in the scan clock. Hold is then repaired on the shift
+constraints alone, slew is repaired with a 10% margin, and the functional repair at
+global route recovers setup. The repair leaves ``scan_en`` free, because a clock gate
+whose test enable is held at 1 passes no clock edge in OpenSTA, and the gated registers
+would then go untimed. On the routed database, the shift round of the ECO holds the
+cells and nets of each functional path within 50 ps of its limit, because a crossing
+shares its capture flop with paths inside ``clk_core``.
+
 
 Floorplan
 ---------
@@ -355,16 +357,16 @@ and the macros take 4,494 um\ :sup:`2` (16 x 8.36 x 33.6 um), 15,997 um\ :sup:`2
 all. At the starting utilization of 46% the core needs 34,776 um\ :sup:`2`, which at
 2:1 is 263.7 x 131.9 um. Rounded up to four sites in width and whole rows in height, the
 core is 263.736 x 132.030 um, and with a margin of 1.35 um all round the die is
-266.436 x 134.730 um (35,897 um\ :sup:`2`). The floorplan script now holds these figures
-fixed, so the outline no longer moves with the synthesized area, and it prints the
-derived width beside them. The plan's first estimate, about 8,200 um\ :sup:`2` of cells
-and a core of 236 x 118 um, came before synthesis and is superseded.
+266.436 x 134.730 um (35,897 um\ :sup:`2`). The floorplan script holds these figures
+fixed rather than following the synthesized area, and prints the derived width beside
+them. The first estimate, about 8,200 um\ :sup:`2` of cells and a core of 236 x 118 um,
+came before synthesis and is superseded.
 
-Bands run with the data flow from south to north. Each band was planned from its own
-cell and macro area at about 55% at most. The table gives the bands of the fixed outline
-with the cell area that the stitched placement of run r10 put in each (scan flops,
-repair buffers and port buffers included, taps left out). Utilization is over the area
-that macros and their halos leave free.
+Bands run with the data flow from south to north. Each band was planned from the cell
+and macro area that it holds, at about 55% at most. The table gives the bands of the
+fixed outline with the cell area that the stitched placement of run r10 put in each
+(scan flops, repair buffers and port buffers included, taps left out). Utilization is
+over the area that macros and their halos leave free.
 
 .. list-table:: Bands
    :header-rows: 1
@@ -376,8 +378,8 @@ that macros and their halos leave free.
      - free area (um\ :sup:`2`)
      - utilization
    * - 0 to 24.3
-     - Link ingress: input registers at their pins, decode, SRAM write stage,
-       head-length stores, credit logic. ``clk_core`` pin at the west end.
+     - Link ingress with its input registers at their pins, decode, SRAM write stage,
+       head-length stores and credit logic. ``clk_core`` pin at the west end.
      - 2,637
      - 6,410
      - 41%
@@ -406,16 +408,17 @@ that macros and their halos leave free.
      -
      -
 
-The vault band is the emptiest, because its needs are set by wiring: about 2,100 pins
-on the north edge and a 131-bit feed into every column. Each column is 263.7 / 16 =
+The vault band is the emptiest, because wiring sets its needs, with about 2,100 pins
+on the north edge and a 131-bit feed into each column. Each column is 263.7 / 16 =
 16.5 um wide.
 
 Each link's four macros stand upright above its port in two mirrored pairs, whose pin
 edges face a common channel. They take 33.4 um of the 65.9 um under each port. Macros get
 a halo for pin access, and the pin channels get soft placement blockages so that the
 placer does not fill their mouths. The four 131-bit read-data buses run east and west
-on M6 and M7, mostly over the macro row. The macros block only M1 to M4, and the centre
-band alone has too few horizontal tracks for 524 wires beside the allocator.
+on M6 and M7, mostly over the macro row. They can run there because the macros block
+only M1 to M4, and the centre band alone has too few horizontal tracks for 524 wires
+beside the allocator.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -463,7 +466,7 @@ VSS side by side.
    * - M5 over macros
      - 0.12
      - 2.7
-     - the macros' own grid, from their M4 rails up to M6
+     - the grid over the macros, from their M4 rails up to M6
    * - M6
      - 0.288
      - 5.4
@@ -480,7 +483,7 @@ VSS side by side.
 
 The supply is fed at points on the M9 straps at the pitch of the parent grid, and those
 points are given to sign-off as the power sources. The parent's supply straps are taken
-to cross the block's M9 straps at a 43.2 um pitch, so every M9 strap has a point at each
+to cross the block's M9 straps at a 43.2 um pitch, and every M9 strap has a point at each
 crossing, three along the core's height with the rows centred on it (108 VDD and 75 VSS
 points). Static drop must stay within 2% on VDD and on VSS, which is 14 mV at the
 typical 0.7 V. This is the block's share, because the parent's grid drop adds to it.
@@ -514,8 +517,8 @@ block draws 208 mA over 34,800 um\ :sup:`2` of core, or 6.0 uA per um\ :sup:`2`.
      -
      - about 5
 
-The current is not even, and the rest of the limit is for its peaks. The macros draw
-2.5 mW each in a block of 8.4 x 33.6 um, which is twice the average density, and the
+The current is not even, and the rest of the limit is for its peaks. The 2.5 mW of each
+macro is drawn in a block of 8.4 x 33.6 um, at twice the average density, and the
 channels between them hold the macro input buffers and the macros' clock buffers. With
 M7 straps at 21.6 um, an M6 strap carried the current up to 10.8 um sideways, and with
 one M5 strap in an 8.6 um channel the rails and that strap carried twice their share.
@@ -619,11 +622,11 @@ Sizes
    * - total
      - about 13,300
 
-The plan expected about 26,000 logic cells and buffers on top of the flops, or about
-41,000 cells at ``OQ_DEPTH`` = 2, and set ``OQ_DEPTH`` (1 to 3) to the value that brings
-the first synthesis nearest the 50,000-cell estimate within the latency limit. The
-first synthesis (run record r01, RTL at commit 8d22323) gave these results, with
-plain flops before the scan swap:
+The first estimate was about 26,000 logic cells and buffers on top of the flops, or
+about 41,000 cells at ``OQ_DEPTH`` = 2, and ``OQ_DEPTH`` (1 to 3) was to be set to the
+value that brings the first synthesis nearest the 50,000-cell estimate within the
+latency limit. The first synthesis (run r01, RTL at commit 8d22323) gave these results,
+with plain flops before the scan swap:
 
 .. list-table:: First synthesis
    :header-rows: 1
@@ -646,7 +649,7 @@ plain flops before the scan swap:
      - 16,700
      - 18,172
 
-Every depth is far above the 50,000-cell estimate, so ``OQ_DEPTH`` is set to 1, the
+Every depth is far above the 50,000-cell estimate, and ``OQ_DEPTH`` is set to 1, the
 nearest. The flop counts are close to the estimate, and the excess is in the logic.
 About 26,500 cells of the depth-2 netlist are inverters and buffers inserted by the
 delay-driven mapping, and most of the rest are the allocator's 64 head-length lookups,
@@ -662,12 +665,11 @@ Verification
 ------------
 
 The self-checking testbench ``reedmace_xbar_tb`` sees only the block's ports and is
-written from the interface document, as is the Python reference model
-(``model/reference.py``) that gives the expected packet and cycle behaviour and the
-hash vectors. The testbench runs in Verilator,
-each run selected with ``+test=NAME``, and all twelve runs take under 40 s together.
-Every run has a watchdog, checks ``ctl_phase`` in every core cycle, and ends with
-``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+written from the *Reedmace-XBAR interface*, as is the Python reference model
+(``model/reference.py``) that gives the expected packet and cycle behaviour and the hash
+vectors. The testbench runs in Verilator, each run selected with ``+test=NAME``, and all
+twelve runs take under 40 s together. Each run has a watchdog, checks ``ctl_phase`` in
+every core cycle, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -755,11 +757,16 @@ reset.
 The RTL carries assertions that every Gray register changes in at most one bit per
 edge, that ``ctl_phase`` toggles in every core cycle except at the phase set, and that
 the allocator's registered flags and each pool's cover flags agree with the values
-they stand for. The
-project's own scripts cover what the sign-off command does not: a shift simulation
-through every scan chain, a short four-state simulation (Icarus) in which no control
-output is unknown after reset, the clock targets above (trunk arrival spread, gated
-share, insertion and skew per domain, from the trunk report at SS and FF), and a CI
-check of the placed design against the floorplan and scan targets (utilization,
-keep-outs, pin sides, macro orientation, chains and routing layers). The design is one
-flat level, so no flat timing across a hierarchy is needed.
+they stand for.
+
+The project's scripts cover what the sign-off command does not check:
+
+* a shift simulation through every scan chain,
+* a short four-state simulation (Icarus) in which no control output is unknown after
+  reset,
+* the clock targets above (trunk arrival spread, gated share, insertion and skew per
+  domain, from the trunk report at SS and FF),
+* a CI check of the placed design against the floorplan and scan targets (utilization,
+  keep-outs, pin sides, macro orientation, chains and routing layers).
+
+The design is one flat level, and no flat timing across a hierarchy is needed.

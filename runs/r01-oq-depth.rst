@@ -31,16 +31,16 @@ The line from the depth-2 report::
    94182 1.62E+04 cells
    16064 4.68E+03   DFFHQNx1_ASAP7_75t_L
 
-Every depth is far above the estimate of about 50,000 cells, so the depth that comes nearest
-is 1, and ``OQ_DEPTH`` is set to 1. The flip-flop count matches the plan (about 15,300 at
+Every depth is far above the estimate of about 50,000 cells. Depth 1 comes nearest, and
+``OQ_DEPTH`` is set to 1. The flip-flop count matches the first estimate (about 15,300 at
 depth 2), but the logic is about twice the estimate. Of the depth-2 netlist, 26,500 cells are
 inverters and two-input buffers that the delay-driven mapping inserts, and the rest is
 mostly the 64 head-length lookups of the allocator (about 13,400 cells in the allocator
 alone), the per-queue occupancy and minimum logic of each ingress (about 5,800 cells a link),
 and the 4:1 crossbar multiplexers of the vault ports. An area-driven mapping of the same RTL
-gave 58,570 cells, which shows how much of the excess is the mapping's buffering. The design
-was neither padded nor cut to move the count.
+gave 58,570 cells, which shows how much of the excess is the mapping's buffering. No logic
+was added or removed to move the count.
 
-Not checked here: timing of the synthesized netlist (see the placement runs). The depth-1 and
-depth-3 syntheses were run once each, so the spread of ABC's results between runs is not
-known.
+Timing of the synthesized netlist was not checked in this run. The placement runs from r03
+on cover it. The depth-1 and depth-3 syntheses were run once each, and the spread of ABC's
+results between runs is not known.

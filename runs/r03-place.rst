@@ -13,9 +13,10 @@ The flow was run from synthesis to global placement at ``OQ_DEPTH`` 1 on the RTL
    place: clk_lnk0 WNS 179.8 ps, TNS 0.0 ps
    stitch: 16 chains, longest 1038 flops
 
-The die is 266.436 x 134.730 um (35,897 um2) and the core 263.74 x 132.03 um, sized from 11,503 um2 of cells (with scan flops) and
-4,494 um2 of macros at 46%. It is larger than the plan's 236 x 118 um because the cell area
-is about 40% above the estimate (runs/r01-oq-depth.rst).
+The die is 266.436 x 134.730 um (35,897 um2) and the core 263.74 x 132.03 um, sized from
+11,503 um2 of cells (with scan flops) and 4,494 um2 of macros at 46%. It is larger than the
+first estimate of 236 x 118 um because the cell area is about 40% above the estimate (run
+r01).
 
 Three placements decided the RTL and flow settings:
 
@@ -45,14 +46,14 @@ Three placements decided the RTL and flow settings:
      - pools register "covers k flits" flags, so the loop ends in a 6:1 choice
 
 In the first run, ``repair_design`` stalled for over ten minutes on one net while it could
-choose from every flavour of the kit; restricting repair to LVT cells brought it to about a
-minute. The buffers that repair added had no supply connection, which the bad-input
-demonstration of the CI checks found; ``place.tcl`` now connects them.
+choose from every flavour in the PDK. Restricting repair to LVT cells brought it to about a
+minute. The buffers that repair added had no supply connection. The bad-input demonstration
+of the CI checks found this, and ``place.tcl`` now connects them.
 
 A trial global route of an earlier placement ended with no overflow after four extra
 iterations, with M2 at 54% and M7 at 2% usage. The picture below is the stitched placement.
 
 .. image:: pictures/placed.png
 
-Not checked here: hold (no clock tree yet), the FF corner, and the power grid's DRC and
-drop. ``scan_en`` drives about 14,600 pins with no buffer tree yet.
+Hold (no clock tree yet), the FF corner, and the DRC and drop of the power grid were not
+checked in this run. ``scan_en`` drives about 14,600 pins with no buffer tree yet.

@@ -2,10 +2,11 @@ r05: global route and repair of the clock-tree database
 =======================================================
 
 ``flow/route.tcl`` of commit 90ba94e was run on the clock-tree database of r04 (RTL 203828a)
-with 6 threads, in its own build folder. Global routing used M2 to M7 for signals and M4 to M7
-for clocks, with layer adjustments of 0.45, 0.35 and 0.25 on M2, M3 and M4 and 0.15 above. A
-trial with a flat 25% had filled M2 and M3 to 80 to 100% in the logic bands while M5 and M7
-stayed under 20% and 2%, so more is held back on the pin-access layers to push long wires up.
+with 6 threads, in a separate build folder. Global routing used M2 to M7 for signals and M4
+to M7 for clocks, with layer adjustments of 0.45, 0.35 and 0.25 on M2, M3 and M4 and 0.15
+above. A trial with a flat 25% had filled M2 and M3 to 80 to 100% in the logic bands while M5
+and M7 stayed under 20% and 2%, so more is held back on the pin-access layers to push long
+wires up.
 
 ::
 
@@ -45,8 +46,8 @@ stayed under 20% and 2%, so more is held back on the pin-access layers to push l
      - 17,358 um2, 50%
 
 The link clocks and clk_ctl had no setup failure at either point. Routed wires cost clk_core
-about 42 ps against the placement estimate, which repair recovered with a few resized cells
-and buffers, with SLVT at 0.8% of cells.
+about 42 ps against the placement estimate. Repair recovered it with a few resized cells and
+buffers, with SLVT at 0.8% of cells.
 
-Not run yet when this was written: detailed routing (started on this database), antennas,
-extraction, and the sign-off command on a routed database.
+When this was written, detailed routing (started on this database), antennas, extraction and
+the sign-off command on a routed database had not been run.

@@ -16,7 +16,7 @@ The other went on alone at about 26 GB::
 
 On this machine (47 GB) only one detailed route of this design can run at a time. The first
 iteration of an earlier trial on an older placement took 32 minutes and left 30,223 markers
-for the repair iterations, so a complete route takes well over an hour.
+for the repair iterations, and a complete route therefore takes well over an hour.
 
-Not reached when this was written: the end of detailed routing, antennas, fill, the GDS and
-extraction.
+When this was written, the end of detailed routing, antennas, fill, the GDS and extraction
+had not been reached.

@@ -64,12 +64,12 @@ changed) and after the band::
      - met, +13.4 ps
 
 The r04 column was rebuilt from the committed r04 flow in this run's build folder and gave
-the same figures. The margin on insertion is 2.2 ps on placement estimates, with every clock wire taken on M5.
-The routed and extracted figure is measured after routing.
+the same figures. The margin on insertion is 2.2 ps on placement estimates, with every clock
+wire taken on M5. The routed and extracted figure is measured after routing (run r09).
 
 A first trial split the tie cells before global placement. The placer then saw a different
-netlist and gave a different placement: clk_core insertion rose to 385.7 ps with the band and
-411.7 ps without it, and clk_lnk3 skew to 96 to 121 ps, against 33.6 ps before. A trial that
-fenced the read side with a placement region during global placement stopped with GPL-0305
-(the placer took the region's free area as negative and diverged). Both trials were dropped,
-and the split and the band now follow global placement.
+netlist and gave a different placement, in which clk_core insertion rose to 385.7 ps with the
+band and 411.7 ps without it, and clk_lnk3 skew to 96 to 121 ps, against 33.6 ps before. A
+trial that fenced the read side with a placement region during global placement stopped with
+GPL-0305 (the placer took the region's free area as negative and diverged). Both trials were
+dropped, and the split and the band now follow global placement.

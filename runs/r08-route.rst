@@ -37,10 +37,12 @@ global-route parasitics then met setup at SS and hold at FF::
    * - M7
      - 1.5%
 
-The congestion map (``runs/pictures/congestion.png``) shows the north half, where the
-vault columns and the crossbar multiplexers sit, at 80 to 100% of its capacity, and the
-macro row and the south band mostly under 60%. M7 is nearly unused, because the router
-keeps long wires on M5 and M6 where they fit.
+The congestion map below shows the north half, where the vault columns and the crossbar
+multiplexers sit, at 80 to 100% of its capacity, and the macro row and the south band mostly
+under 60%. M7 is nearly unused, because the router keeps long wires on M5 and M6 where they
+fit.
+
+.. image:: pictures/congestion.png
 
 Detailed route
 --------------
@@ -63,14 +65,31 @@ after ten iterations, in 3 h 2 min 47 s at 10 threads, with a peak of 38.9 GB::
 The first three iterations took about 30, 55 and 40 minutes. Most of their markers were
 end-of-line keep-out and end-of-line spacing on M2 (3,531 and 707 after the third iteration),
 then spacing on M3 (560) and shorts on M2 (417). From the fourth iteration the count fell to
-445 and then to none. Routed wire is 789,518 um (M2 137,191 um, M3 224,135 um, M4 210,916 um,
-M5 94,821 um, M6 about 116,000 um, M7 about 6,400 um).
+445 and then to none. Routed wire is 789,518 um in all.
+
+.. list-table:: Routed wire by layer
+   :header-rows: 1
+
+   * - layer
+     - wire (um)
+   * - M2
+     - 137,191
+   * - M3
+     - 224,135
+   * - M4
+     - 210,916
+   * - M5
+     - 94,821
+   * - M6
+     - about 116,000
+   * - M7
+     - about 6,400
 
 A trial global route with M2, M3 and M4 held back by 0.6, 0.5 and 0.4 was run beside the
 router to look for a faster route. It had no overflow either but left clk_core at -59.5 ps
-before repair, against -19.1 ps, so it was not taken further.
+before repair, against -19.1 ps, and it was not taken further.
 
-After the router, ``check_antennas`` ran for more than 50 minutes on one thread (the kit has
-no antenna rules, so it has nothing to report), and the stage writes ``7_route.odb`` only
+After the router, ``check_antennas`` ran for more than 50 minutes on one thread (the PDK has
+no antenna rules and it has nothing to report), and the stage writes ``7_route.odb`` only
 after it. The routed database therefore did not exist when this record was written. The
 stage should write the database before the antenna check.

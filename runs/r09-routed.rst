@@ -2,10 +2,10 @@ r09: routed database, ECO stage, GDS and the first sign-off run
 ================================================================
 
 ``make route eco finish gds`` of r08 (commit a383015 with the ECO stage of a41be32, RTL
-203828a) went on after the router: the antenna check (about 85 minutes), then the ECO
-stage, which extracts the routed wires and found nothing to repair, then the final
-database, the netlist, the SPEF and the GDS. Slack on the project's own extraction, one SPEF
-read at both corners::
+203828a) went on after the router with the antenna check (about 85 minutes), then the
+ECO stage, which extracts the routed wires and found nothing to repair, then the final
+database, the netlist, the SPEF and the GDS. Slack on the project's extraction, with one
+SPEF read at both corners::
 
    eco: routed setup WNS 11.9 ps at SS, hold WNS 6.6 ps at FF
    eco: no violation, the routed database is kept
@@ -23,21 +23,21 @@ latest leaves are those of the ungated branches.
 
 The final stage's slew report lists 12,763 violations, all on the scan-enable pins of scan
 flops, with slews of about 549 ns (``g_vault[15].u_port.port_flit[69]$_DFF_P_/SE`` and
-others). The cause is in the stitching stage: it connected every scan-enable pin back to the
-``scan_en`` port net, which undid the tree that placement had built and left its buffers
+others). The cause is in the stitching stage, which connected every scan-enable pin back to
+the ``scan_en`` port net. That undid the tree that placement had built and left its buffers
 without loads. In the final database ``scan_en`` again has 12,691 pins. Commit b8181f1
 connects only an unconnected scan-enable pin. Stitching the r07 placement with that change
 gives the same 16 chains, and the pin of ``g_vault[15].u_port.port_flit[69]`` then sits on a
-28-pin net driven by a BUFx24 of the tree. The routed database of this run keeps the fault, so
-stitching, the clock tree and routing must run again.
+28-pin net driven by a BUFx24 of the tree. The routed database of this run keeps the fault,
+and stitching, the clock tree and routing must run again.
 
 The routed GDS picture is ``runs/pictures/routed.png``. It shows the outline and the macro
 row, and no detail at that size.
 
-``signoff run signoff/reedmace_xbar.toml --record`` was started on this database. At the
-time of this record it had passed size, placement, design and structure, found antenna not
-applicable (the kit has no antenna rules), and was still running. Its verdict, the
-timing, layout, DRC and LVS checks, and ``runs/signoff.csv`` are not available yet.
+``signoff run signoff/reedmace_xbar.toml --record`` was started on this database. When this
+record was first written, the run had passed size, placement, design and structure, had found
+antenna not applicable (the PDK has no antenna rules), and was still running. Its verdict and
+the remaining checks are given in the next section.
 
 First sign-off run
 ------------------
@@ -51,13 +51,28 @@ minutes and ended::
    setup_slack_ns=0.011853 hold_slack_ns=-0.13522 timed_endpoints=60380 ...
 
 DRC, LVS, routing, gatesim, power, mutants, goals and every logic and function check
-passed. The electrical failures are the 12,725 scan-enable pins above. Slack fails only in
-shift mode: hold on 386 of 28,021 endpoints at SS (421 at TT, 548 at FF), the worst
--135.2 ps from ``g_link[0].u_ingress.commit_gray[16]`` to the synchronizer
-``g_link[0].u_read.u_commit_sync.meta[16]``, removal from ``rst_ctl_n`` to its reset
-synchronizer (-127.5 ps at SS, 6 of 12 endpoints), and output hold on ``lnk0_credit`` at
-TT and FF (-22.9 ps at worst). Functional setup and
-hold have no violation at SS, TT or FF. Static drop is 8.87% on VDD (62.1 mV worst) and 5.5%
-on VSS (38.5 mV) against 2%, with the feed points on every second M9 strap at 43.2 um. Each
-is listed in ``signoff/pending``, which was written after the run had started, so the verdict
-is FAIL rather than OPEN. The figures are in ``runs/signoff.csv``.
+passed. Functional setup and hold have no violation at SS, TT or FF, and slack fails only in
+shift mode. The failures are listed below.
+
+.. list-table:: Failures of the first sign-off run
+   :header-rows: 1
+   :widths: 24 76
+
+   * - check
+     - failure
+   * - electrical
+     - The 12,725 scan-enable pins above
+   * - slack, shift-mode hold
+     - 386 of 28,021 endpoints at SS (421 at TT, 548 at FF), the worst -135.2 ps from
+       ``g_link[0].u_ingress.commit_gray[16]`` to the synchronizer
+       ``g_link[0].u_read.u_commit_sync.meta[16]``
+   * - slack, shift-mode removal
+     - From ``rst_ctl_n`` to its reset synchronizer, -127.5 ps at SS, 6 of 12 endpoints
+   * - slack, shift-mode output hold
+     - ``lnk0_credit`` at TT and FF, -22.9 ps at worst
+   * - ir
+     - Static drop 8.87% on VDD (62.1 mV worst) and 5.5% on VSS (38.5 mV) against 2%, with
+       the feed points on every second M9 strap at 43.2 um
+
+Each miss is listed in ``signoff/pending``. That file was written after the run had started,
+and the verdict is therefore FAIL rather than OPEN. The figures are in ``runs/signoff.csv``.

@@ -13,7 +13,7 @@ Clock tree
 The latest clk_core leaves of r09 were those of the ungated branch beside gate G4 (795
 flops) and G5 (493 flops), whose trees needed one level more than the gated trees. The
 stage now splits an ungated group of more than 400 flops across its longer side into two
-branches, each with its own buffer beside the gate. Larger trunk and branch buffers were
+branches, each with a separate buffer beside the gate. Larger trunk and branch buffers were
 tried first on the same placement and made the latest leaf later (355.0 ps before repair
 with BUFx12f and BUFx8, 363.6 ps with BUFx16f and BUFx12f, 380.5 ps with BUFx24 and
 BUFx16f), because the root multiplexer and the half-tree taps then drive more input load.
@@ -61,7 +61,7 @@ setup at -134.4 ps (78 endpoints, the worst ``u_allocator.waiting[4]`` to
    route: SLVT 0.7% of cells
    route: overflow after repair 0
 
-The ECO stage therefore repairs shift-mode hold in a round of its own after the
+The ECO stage therefore repairs shift-mode hold in a separate round after the
 functional round, with the cells and nets of functional paths within 50 ps held. On the
 r09 database (functional repair and rerouting left out) that round took shift hold from
 -135.2 ps to +5.0 ps.
@@ -80,7 +80,7 @@ Each change was measured with ``signoff run --only ir`` on the r09 routing:
    * - grid and feed points
      - VDD
      - VSS
-   * - r09: one point a bump on every second M9 strap
+   * - r09: one feed point per bump on every second M9 strap
      - 8.87%
      - 5.50%
    * - same grid, parent lattice centred on the core
@@ -106,7 +106,7 @@ the extra straps keep 2.4 um from it. With feed points on every strap, the remai
 sits in the macro row (up to 18 mV on cells between the macros, 21 to 24 mV at the macro
 pins), where the M6 straps carry the current up to 10.8 um from the nearest M7 strap.
 Denser M7 straps need a new grid before placement, so they are left to the next run. The
-last row passes with 0.1 mV to spare, so that grid needs some further margin, for example
+last row passes with 0.1 mV to spare, and that grid needs some further margin, for example
 in the macro row.
 
 Routing, ECO and the final database
@@ -127,7 +127,7 @@ functional setup miss::
    eco: 12 nets touch new or resized cells
 
 Its repair touched 12 nets, but the detailed route that follows works over the whole
-block: pin access took 10 minutes, the first iteration 29 minutes and ended with 107
+block. Pin access took 10 minutes, the first iteration 29 minutes and ended with 107
 violations, and the second was still at 97 after 23 minutes. The stage was stopped there,
 so that the sign-off run could finish in this session. The routed database was copied by
 hand to ``7_eco.odb``, and ``make finish`` then wrote the final database, with the extra
@@ -145,8 +145,8 @@ so shift-mode hold on the routed wires has only the 20 ps margin of the repair a
 clock tree. A repair that routes only the touched nets, with the fillers kept, is needed
 before the ECO stage can close the last picoseconds in reasonable time.
 
-Own checks on the final database
---------------------------------
+Project checks on the final database
+------------------------------------
 
 The trunk report on the final database with its extracted parasitics passes at both
 corners (``make trunk-report`` with ``TRUNK_DB`` and ``TRUNK_SPEF``)::
@@ -164,11 +164,13 @@ corners (``make trunk-report`` with ``TRUNK_DB`` and ``TRUNK_SPEF``)::
 
 The SLVT check reads 730 of 99,860 standard cells (0.7%). The four-state check passes.
 The scan shift simulation on the stitched netlist passes all 16 chains (longest 1,038
-flops, 1,520 shift cycles); it was not run on the routed netlist.
+flops, 1,520 shift cycles). It was not run on the routed netlist.
 
-The routed picture (``make routed-picture``) is ``runs/pictures/routed.png``. It shows the
-signal and clock wires with the supply grid hidden: the vault buses in the north half,
-the macro row with wires crossing it, and the link ingress band in the south.
+The routed picture below (``make routed-picture``) shows the signal and clock wires with
+the supply grid hidden. The vault buses fill the north half, wires cross the macro row,
+and the link ingress band lies in the south.
+
+.. image:: pictures/routed.png
 
 Sign-off runs
 -------------
@@ -182,39 +184,69 @@ minutes and ended::
    setup_slack_ns=-0.003576 hold_slack_ns=-0.1219 timed_endpoints=60380 ...
 
 DRC, LVS, routing, grid, power, gatesim, mutants (30 of 30 and 17 of 20), goals and every
-logic and function check passed. The ``scan_en`` tree holds: no scan-enable pin is over
-its slew limit. The electrical check found other slews over the 320 ps limit, 89 pins at
-SS (the worst 658 ps on ``g_vault[15].u_port.stage_flit[14]`` SI, then inputs behind
+logic and function check passed. The ``scan_en`` tree holds, and no scan-enable pin is over
+its slew limit. The electrical check found other slews over the 320 ps limit, 89 pins at SS
+(the worst 658 ps on ``g_vault[15].u_port.stage_flit[14]`` SI, then inputs behind
 ``_099248_``, the ``scan_in6`` buffer and the ``scan_clk`` input of the clk_lnk3 root
-multiplexer), and ``scan_clk`` meets the root multiplexers with no port buffer. Their
-causes are not traced yet. Slack misses functional setup by 3.6 ps on one endpoint and, in
-shift mode, hold by 121.9 ps at SS on 54 endpoints (the worst from
+multiplexer), and ``scan_clk`` meets the root multiplexers with no port buffer. Their causes
+are not traced yet. Slack misses functional setup by 3.6 ps on one endpoint and, in shift
+mode, hold by 121.9 ps at SS on 54 endpoints (the worst from
 ``g_link[0].u_ingress.error_flags[2]`` to ``u_ctl_regs.u_link_error_sync.meta[2]``) and
-removal from ``rst_ctl_n`` by 50.9 ps. The repair after the clock tree had left shift hold
-at +19.8 ps on estimates, so routing moved those paths by up to 140 ps, which is not
-explained yet. Static drop is 3.04% on VDD and 3.38% on VSS.
+removal from ``rst_ctl_n`` by 50.9 ps. The repair after the clock tree had left shift hold at
++19.8 ps on estimates, so routing moved those paths by up to 140 ps, which is not explained
+yet. Static drop is 3.04% on VDD and 3.38% on VSS.
 
-The shift-mode misses come from the flow's own timing, not from routing. The shift
-constraints hold ``scan_en`` at 1, and an ICG whose test enable is held at 1 passes no
-clock edge in OpenSTA, so every register behind a gate (``clk_ctl`` and the regional
-gates) was untimed in the hold repair after the clock tree. Sign-off times them. The worst
-path has no delay cell at all: ``g_link[0].u_ingress.error_flags[2]`` launches at 194.5 ps
-on the link tree, and ``u_ctl_regs.u_link_error_sync.meta[2]`` captures at 364.7 ps behind
-the ``clk_ctl`` gate. On the database after the global-route repair, with placement
-estimates, shift hold read +3.1 ps with ``scan_en`` held and -109.4 ps on that path with
-``scan_en`` left free. ``flow/shift_hold.tcl`` and the shift round of the ECO stage now
-leave ``scan_en`` free; the routed database of this run predates that change. Run on the
-repaired clock-tree database of the previous session, the changed stage found the gated
-paths and repaired them on estimates::
+.. list-table:: Sign-off of run r09 and of this run
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check
+     - r09
+     - r10
+   * - verdict
+     - FAIL (ir, slack and electrical failed)
+     - FAIL (electrical failed, ir and slack open), OPEN on the repeat
+   * - functional setup at SS
+     - no violation
+     - -3.6 ps on one endpoint
+   * - shift-mode hold at SS
+     - -135.2 ps, 386 endpoints
+     - -121.9 ps, 54 endpoints
+   * - shift-mode removal from ``rst_ctl_n``
+     - -127.5 ps, 6 endpoints
+     - -50.9 ps
+   * - slew
+     - 12,725 scan-enable pins
+     - 89 pins, none of them a scan enable
+   * - static drop, VDD and VSS
+     - 8.87% and 5.5%
+     - 3.04% and 3.38%
+   * - power
+     - 145.74 mW
+     - 145.9 mW
+
+The shift-mode misses come from the flow's timing, not from routing. The shift constraints
+hold ``scan_en`` at 1, and an ICG whose test enable is held at 1 passes no clock edge in
+OpenSTA. Every register behind a gate (``clk_ctl`` and the regional gates) was therefore
+untimed in the hold repair after the clock tree. Sign-off times them. The worst path has no
+delay cell at all: ``g_link[0].u_ingress.error_flags[2]`` launches at 194.5 ps on the link
+tree, and ``u_ctl_regs.u_link_error_sync.meta[2]`` captures at 364.7 ps behind the
+``clk_ctl`` gate. On the database after the global-route repair, with placement estimates,
+shift hold read +3.1 ps with ``scan_en`` held and -109.4 ps on that path with ``scan_en``
+left free. ``flow/shift_hold.tcl`` and the shift round of the ECO stage now leave ``scan_en``
+free, but the routed database of this run predates that change. Run on the repaired
+clock-tree database of the previous session, the changed stage found the gated paths and
+repaired them on estimates::
 
    shift_hold: shift setup WNS 6103.9 ps, hold WNS -106.7 ps over SS and FF
    [INFO RSZ-0032] Inserted 3509 hold buffers.
    shift_hold_repaired: shift setup WNS 6103.9 ps, hold WNS 19.4 ps over SS and FF
 
-The electrical row of ``signoff/pending`` was written after this run had started, so the
-run was repeated on the same database with every miss listed. A repeat with ``-j 6`` beside
-the first run and ``make views`` was ended by the kernel's out-of-memory killer (a 15 GB
-process) after 8 of its checks. It was started again alone with ``-j 8 --record``. That run took 42 minutes and ended::
+The electrical row of ``signoff/pending`` was written after this run had started, so the run
+was repeated on the same database with every miss listed. A repeat with ``-j 6`` beside the
+first run and ``make views`` was ended by the kernel's out-of-memory killer (a 15 GB process)
+after 8 of its checks. It was started again alone with ``-j 8 --record``. That run took 42
+minutes and ended::
 
    SIGNOFF OPEN reedmace_xbar (not signed off): 25 passed; open: ir, slack, electrical;
    not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off command that decided something. Slack
-figures are at the SS corner with the 5% derates and the specification's uncertainties,
-in ps; hold is at the FF corner. A dash means the stage did not produce the figure.
+figures are in ps at the SS corner with the 5% derates and the specification's
+uncertainties, and hold is at the FF corner. A dash means that the stage did not
+produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +28,17 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - ``-``
      - ``-``
      - 15,500 (depth 1)
-     - r01-oq-depth.rst
+     - *First synthesis and the output-queue depth*
    * - r02
      - 34a6aed to 3adba25
-     - bench, mutants, coverage
+     - testbench, mutants, coverage
      - ``-``
      - ``-``
      - ``-``
      - ``-``
      - ``-``
      - ``-``
-     - r02-bench-mutants.rst
+     - *Testbench, mutants and coverage*
    * - r03
      - 203828a
      - global placement, scan stitched
@@ -47,7 +48,7 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - 0 (trial global route of an earlier placement)
      - ``-``
      - 16,653 (48%)
-     - r03-place.rst
+     - *Floorplan and global placement of the full design*
    * - r04
      - e7d1492
      - clock trees, repair
@@ -57,7 +58,7 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - ``-``
      - ``-``
      - 94,992 cells, 50%
-     - r04-cts.rst
+     - *Clock trunk, leaf trees and post-tree repair*
    * - r05
      - 90ba94e
      - global route, repair
@@ -67,7 +68,7 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - 0
      - ``-``
      - 17,358 (50%)
-     - r05-global-route.rst
+     - *Global route and repair of the clock-tree database*
    * - r06
      - 90ba94e
      - detailed route, first iteration (one run stopped for memory)
@@ -77,7 +78,7 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - ``-``
      - 7,615 markers at 40% of the first iteration
      - ``-``
-     - r06-detailed-route.rst
+     - *First detailed routes of the clock-tree database*
    * - r07
      - a383015
      - placement with the read-side band, clock trees, repair
@@ -87,7 +88,7 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - ``-``
      - ``-``
      - 48.6% placed
-     - r07-read-band.rst
+     - *Read side pressed above the macros, tie cells split, scan_en buffered*
    * - r08
      - a383015
      - global route, repair, detailed route
@@ -97,25 +98,25 @@ in ps; hold is at the FF corner. A dash means the stage did not produce the figu
      - 0
      - 0 router markers after ten iterations
      - 96,119 cells
-     - r08-route.rst
+     - *Global and detailed route of the a383015 clock-tree database*
    * - r09
      - a41be32 (stages), a383015 (database)
      - routed, ECO (nothing to repair), final database and GDS
-     - +11.9 (own extraction)
+     - +11.9 (project extraction)
      - 0
      - +6.6 (FF)
      - 0
      - 0 router markers
      - ``-``
-     - r09-routed.rst
+     - *Routed database, ECO stage, GDS and the first sign-off run*
    * - r10
      - f51f523 (to detailed route), 68513d6 (ECO and final)
      - split branches, shift-mode hold, routed, ECO stopped, final database with the
        thickened mesh, GDS and a sign-off run
-     - -3.6 (own extraction, one endpoint)
+     - -3.6 (project extraction, one endpoint)
      - -3.6
      - +6.6 (FF)
      - 0
      - 0 router violations
      - 17,947
-     - r10-shift-hold-mesh.rst
+     - *Scan-enable tree, split branches, shift-mode hold and the thickened mesh*
