@@ -351,8 +351,7 @@ shares its capture flop with paths inside ``clk_core``.
 Floorplan
 ---------
 
-The outline is 2:1 with the vault edge long, and it was fixed at RTL freeze. The first
-synthesis gave 11,503 um\ :sup:`2` of cells with every flop counted as its scan twin,
+The outline is 2:1 with the vault edge long, and it was fixed at RTL freeze. The synthesis of the frozen RTL (run r03) gave 11,503 um\ :sup:`2` of cells with every flop counted as its scan twin,
 and the macros take 4,494 um\ :sup:`2` (16 x 8.36 x 33.6 um), 15,997 um\ :sup:`2` in
 all. At the starting utilization of 46% the core needs 34,776 um\ :sup:`2`, which at
 2:1 is 263.7 x 131.9 um. Rounded up to four sites in width and whole rows in height, the
@@ -379,7 +378,7 @@ over the area that macros and their halos leave free.
      - utilization
    * - 0 to 24.3
      - Link ingress with its input registers at their pins, decode, SRAM write stage,
-       head-length stores and credit logic. ``clk_core`` pin at the west end.
+       head-length stores and credit logic
      - 2,637
      - 6,410
      - 41%
@@ -408,8 +407,8 @@ over the area that macros and their halos leave free.
      -
      -
 
-The vault band is the emptiest, because wiring sets its needs, with about 2,100 pins
-on the north edge and a 131-bit feed into each column. Each column is 263.7 / 16 =
+Of the logic bands the vault band has the most room, because wiring sets its needs, with
+about 2,100 pins on the north edge and a 131-bit feed into each column. Each column is 263.7 / 16 =
 16.5 um wide.
 
 Each link's four macros stand upright above its port in two mirrored pairs, whose pin
@@ -427,16 +426,16 @@ beside the allocator.
    * - edge
      - pins
    * - south
-     - Link ports in link order from west to east, each centred under its four macros,
-       with its clock and reset pin beside it. ``clk_core`` and ``rst_core_n`` at the
-       west end.
+     - Link ports in link order from west to east on M5, each centred under its four
+       macros, with its clock and reset pin beside it
    * - north
      - Vault ports in vault order from west to east, 16 x 132 = 2,112 pins at about
        0.11 um each, alternating between M5 and M7
    * - west
-     - AXI4-Lite, ``rst_ctl_n``, ``ctl_phase``, scan ports
+     - On M4. ``clk_core``, ``rst_core_n`` and the scan ports from the south end,
+       and ``rst_ctl_n``, ``ctl_phase`` and AXI4-Lite centred on the core's mid-height
 
-Signal routing uses M1 to M7.
+Signals route on M2 to M7, and M1 carries only cell pins.
 
 
 Power
