@@ -13,8 +13,10 @@ $(RESULTS)/5_stitch.odb: $(STAMPS)/stitch.hash
 $(RESULTS)/scan_chains.txt: $(RESULTS)/5_stitch.odb ;
 
 # Shift through every chain
-scan-shift: $(RESULTS)/5_stitch.odb $(RESULTS)/scan_chains.txt
-	scripts/scan_shift.sh $(RESULTS)/5_stitch.odb $(RESULTS)/scan_chains.txt $(SCAN_BUILD)/shift \
+# SCAN_DB may name the stitched database for a run before routing.
+SCAN_DB ?= $(RESULTS)/8_final.odb
+scan-shift: $(SCAN_DB) $(RESULTS)/scan_chains.txt
+	scripts/scan_shift.sh $(SCAN_DB) $(RESULTS)/scan_chains.txt $(SCAN_BUILD)/shift \
 	  2>&1 | tee $(LOGS)/scan_shift.log
 
 # The simulation must reject a netlist with chain 5 cut in the middle.

@@ -22,7 +22,7 @@ mkdir -p "$work"
 echo "scan_shift: writing the netlist of $database"
 cat > "$work/netlist.tcl" <<EOF
 read_db $database
-write_verilog -remove_cells {TAPCELL*} $work/netlist.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $work/netlist.v
 EOF
 openroad -no_init -exit -threads 1 "$work/netlist.tcl" > "$work/netlist.log" 2>&1
 
