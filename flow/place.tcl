@@ -24,12 +24,12 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_clk \
   -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 
 # Place
-# A density of 55% holds every band under the plan's limit. The timing-driven
-# iterations only reweight nets here: once the placer kept the resizer's
-# late changes (4,700 buffers at 19% overflow), it diverged to 893,000 um of
+# A density of 55% holds every band under the plan's limit. The second
+# timing-driven repair runs at 35% overflow, not at 20%. Once the placer kept
+# that repair's 4,700 buffers at 19% overflow, it diverged to 893,000 um of
 # HPWL from 558,000 without reverting, and clk_core missed by 391 ps.
-# Buffering is left to repair_design below.
-global_placement -timing_driven -routability_driven -density 0.55 -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -density 0.55 \
+  -timing_driven_net_reweight_overflow {64 35}
 
 # Pull each link's read side next to its macros
 # The read-side registers are clocked by the link's read gate. Global
