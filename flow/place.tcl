@@ -24,12 +24,15 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_clk \
   -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 
 # Place
-# A density of 55% holds every band under the plan's limit. The second
-# timing-driven repair runs at 35% overflow, not at 20%. Once the placer kept
-# that repair's 4,700 buffers at 19% overflow, it diverged to 893,000 um of
-# HPWL from 558,000 without reverting, and clk_core missed by 391 ps.
-global_placement -timing_driven -routability_driven -density 0.55 \
-  -timing_driven_net_reweight_overflow {64 35}
+# A density of 55% holds every band under the plan's limit. The placer stops
+# at 20% overflow and leaves the rest to legalization. Below about 16% it
+# diverged in two runs of this grid without reverting (HPWL from 537,000 to
+# 965,000 um in 66 iterations, with or without a late timing-driven repair),
+# and clk_core then missed by 310 to 390 ps after placement. The one
+# timing-driven repair runs at 64% overflow, where the placer absorbs its
+# buffers.
+global_placement -timing_driven -routability_driven -density 0.55 -overflow 0.2 \
+  -timing_driven_net_reweight_overflow {64}
 
 # Pull each link's read side next to its macros
 # The read-side registers are clocked by the link's read gate. Global
