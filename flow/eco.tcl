@@ -9,8 +9,8 @@ set step $::env(ECO_STEP)
 
 # Pin the thread count
 # The detailed route of a repair checks the whole block in its first pass and
-# held about 37 GB at six threads as at ten, so fewer threads only slow it.
-set_thread_count 10
+# held about 37 GB at six threads as at ten, so it runs alone on 14.
+set_thread_count 14
 
 # Read the SS and FF views
 suppress_message STA 1212

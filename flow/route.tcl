@@ -5,7 +5,11 @@ set build build/flow/results
 if {[info exists ::env(FLOW_BUILD)]} {
   set build $::env(FLOW_BUILD)
 }
-set_thread_count 10
+
+# Pin the thread count
+# The detailed route runs alone on the machine, and its memory (38 GB at 10
+# threads in r10, 37 GB at 6) grows little with threads.
+set_thread_count 14
 
 # Read the SS and FF views
 # Hold is judged and repaired at the fast corner, so this stage loads both
