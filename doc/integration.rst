@@ -53,9 +53,9 @@ positions, and the order along each edge is fixed by the floorplan.
 The vault edge carries 2,112 pins, which is why neighbours alternate between two
 layers. Take the vault buses away from the north edge in vault order, so that they do
 not cross. The vault ports have the largest external budget (610 ps) because the vault
-controllers are across the die. The LEF view covers every layer that the block uses,
-M1 to M9, with one obstruction over the whole block, and no route of yours can cross
-it.
+controllers are across the die. The LEF view has one obstruction on every layer that
+the block uses, M1 to M9, over the whole core. The 1.35 um margin between the core and
+the die edge carries only the pins, and no route of yours may cross the block.
 
 
 Clocks
@@ -204,12 +204,11 @@ north. Connect your supply to every M9 strap of each net at three rows, 23.355, 
 and 111.375 um above the die's south edge. These are the crossings of a parent grid
 taken at a 43.2 um pitch, with the rows spread evenly over the core's height. The
 feed-point table ``signoff/power_sources.toml`` lists every point (108 on VDD and 75 on
-VSS), and ``make power-sources`` writes it from the final database. Take the points from
-that table and not from the LEF view. The LEF view marks as pins only the M9 straps of
-the grid built before placement, and the two VDD straps and one VSS strap that the final
-stage adds in each 21.6 um pitch are not pins, although the drop analysis feeds them
-too. If your straps cross the block elsewhere, its drop figures no longer hold, and the
-analysis must run again at your rows.
+VSS), and ``make power-sources`` writes it from the final database. Every M9 strap is a
+supply pin of the LEF view (36 VDD and 25 VSS), including the two VDD straps and one
+VSS strap that the final stage adds in each 21.6 um pitch. If your straps cross the
+block elsewhere, its drop figures no longer hold, and the analysis must run again at
+your rows.
 
 Sign-off takes the feed points as ideal sources, and the block's static drop is
 therefore counted from its M9 straps. The drops of the two levels add. Leave the block
@@ -253,8 +252,11 @@ level. Time each corner with the view of that corner, and use only views of the 
 database, because the clock latency of an earlier database differs from the routed
 one.
 
-The Liberty views leave out the driving cell of the block's inputs, and your driver is
-counted once, at your level. The block was closed with external delays up to the port
+The Liberty views leave out the driving cell of the block's inputs and the load on its
+outputs, and your driver and load are counted once, at your level. The AXI4-Lite arcs
+are given against ``clk_core``, because ``clk_ctl`` is made inside the block and a
+timing model can relate arcs only to a clock pin. Time them as two-cycle paths on
+``clk_core``, qualified by ``ctl_phase`` as described under Clocks. The block was closed with external delays up to the port
 budgets of the interface (510 ps on the links, 610 ps on the vaults, 1,000 ps on
 AXI4-Lite and 500 ps on ``ctl_phase``) and with a minimum external delay of 0 on every
 data port, both counted from the mean clock arrival at its port registers. Keep your
