@@ -96,21 +96,26 @@ this repository.
 make test
 ```
 
-It builds and runs the twelve testbench runs in Verilator, runs the reference model's
-self-test, and ends with a line `N passed, M failed`. CI (`.ci/run`) runs it, then the flow
-through global placement with its checks while
-`signoff run signoff/reedmace_xbar.toml --only lock,design,bench,coverage,mutants` runs beside
-it, then `signoff run --early` on the placed database and the floorplan check.
+It builds the testbench in Verilator and runs its twelve sign-off runs and the six directed
+interface cases (two links to one vault, a credit at a match, register writes in traffic,
+and each reset in mid-traffic), runs the reference model's self-test, and ends with a line
+`N passed, M failed`. CI (`.ci/run`) starts the flow through global placement, this test
+command, and `signoff run signoff/reedmace_xbar.toml --only` with lock, design and bench,
+with coverage, and with mutants, each in a folder of its own, side by side. Once the placed
+database is written, the constraint, macro and supply checks, the floorplan check and
+`signoff run --early` on the placed database run together. Every step's exit status and
+report are collected, and a summary table gives each step's verdict and time.
 
 ## Building
 
 | command | result |
 |---|---|
 | `make synth floorplan pdn scan place` | the stages through global placement, a database under `build/flow/results/` after each |
-| `make stitch cts route eco finish gds` | scan stitching, clock trunk and trees with shift-mode hold repair, routing, the timing ECO on the routed database (a functional round, then a shift-mode hold round), the final database with the thickened M8 and M9 mesh, and the GDS |
+| `make stitch cts route eco finish gds` | scan stitching, the clock trunk and trees, the balanced scan clock with the shift-mode hold and slew repair, routing, the timing and slew ECO on the routed database (a functional round, then a shift-mode round, rerouting only the nets that changed), the final database with the thickened M8 and M9 mesh, and the GDS |
 | `make ci-flow` | synthesis through global placement with the constraint, macro and supply checks |
-| `make check-floorplan trunk-report scan-shift xcheck check-slvt` | the project's own checks (floorplan and scan targets, clock targets at SS and FF, scan shift through every chain, four-state simulation, SLVT share) |
-| `make check-floorplan-selftest trunk-report-selftest scan-shift-selftest xcheck-selftest check-slvt-selftest` | each own check run once on a broken input, which it must reject |
+| `make check-floorplan trunk-report scan-shift xcheck check-slvt` | the project's own checks (floorplan and scan targets, clock targets at SS and FF, scan shift through every chain of the final netlist, four-state simulation, SLVT share) |
+| `make compare-views` | the LEF view against the database's pins, and each Liberty view against the block's own timing at its corner |
+| `make check-floorplan-selftest trunk-report-selftest scan-shift-selftest xcheck-selftest check-slvt-selftest compare-views-selftest` | each own check run once on a broken input, which it must reject |
 | `make power-sources` | the supply feed points for the drop analysis, `signoff/power_sources.toml` (committed, generated) |
 | `make model` | both Murphi models and their counterexamples |
 | `make routed-picture` | `runs/pictures/routed.png` from the final database (committed, generated) |
