@@ -120,3 +120,25 @@ produce the figure.
      - 0 router violations
      - 17,947
      - *Scan-enable tree, split branches, shift-mode hold and the thickened mesh*
+   * - r11a to r11c
+     - ccb3dee to 9ab34b0 (placement)
+     - three placements on the new grid, two diverged and one lost its buffering, each
+       stopped
+     - -390.7, -499.4 and -309.8 placed
+     - ``-``
+     - ``-``
+     - 0 (r11a, after 50 extra global-route iterations)
+     - ``-``
+     - ``-``
+     - *Denser grid, balanced scan clock, slew repairs and the placement divergence*
+   * - r11
+     - 2b9c554 (placement), fb98c86 (route)
+     - placement stopped at 20% overflow, clock tree, balanced scan clock and shift
+       repair, global route and repair, detailed route
+     - +15.9 after global-route repair
+     - 0
+     - +10.6 (FF)
+     - 0
+     - detailed route running when recorded
+     - 18,389
+     - *Denser grid, balanced scan clock, slew repairs and the placement divergence*

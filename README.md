@@ -31,46 +31,49 @@ change, and every later commit changes only the flow, the checks and the documen
 | idle latency, link port to vault port | at most 16 core cycles | 12 core cycles | 203828a, r02; again in the r10 sign-off run |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (seed 2: 27 and 17); 30 of 30 and 17 of 20 in the r10 sign-off run | 3adba25, r02; r10 |
 | coverage | 90% of lines and branches | lines 100%, branches 99.4% | 3adba25, r02; in CI |
+| directed interface cases | each meeting of requests has an outcome in the interface document and a run | 6 of 6 pass (`make test`, 18 runs with the bench) | 8750454 |
 | cells at synthesis | about 50,000 (estimate), 100,000 ceiling | 93,368 at `OQ_DEPTH` 1, **far above the estimate** | 203828a, [r01](runs/r01-oq-depth.rst) |
 | `OQ_DEPTH` | 1 to 3, nearest 50,000 cells | 1 | r01 |
-| outline | 2:1, vault edge long | die 266.436 x 134.730 um, core 263.74 x 132.03 um | 203828a, r03 |
-| starting utilization | 46% | 43.0% at floorplan, 48.6% placed, 52% final (17,947 um2) | a383015, `make check-floorplan`; r10 final stage |
-| band utilization | at most about 55% | south 40.2%, macro row 10.9%, north 48.0% | a383015, `make check-floorplan` |
-| scan chains | one domain each, at most 1,200 flops, 16 ports | 16 chains, longest 1,038; shift simulation passes every chain | a383015 and b8181f1, [r10](runs/r10-shift-hold-mesh.rst), `make scan-shift` |
-| SLVT share | at most 25% of cells | 0.7% (730 of 99,860) on the final database | 68513d6, r10, `make check-slvt` |
+| outline, and the die-area goal | 2:1, vault edge long; at most 35,900 um2 | die 266.436 x 134.730 um (35,897 um2), core 263.736 x 132.030 um, now fixed in the floorplan script | 8f93e46; fb98c86, r11 |
+| starting utilization | 46% | 45.9% of cells and macros at floorplan, 48.5% placed, 53% after global-route repair (18,389 um2) | fb98c86, r11, `make check-floorplan` |
+| band utilization | at most about 55% | south 39.7%, macro row 10.6%, north 48.2% | fb98c86, r11, `make check-floorplan` |
+| scan chains | one domain each, at most 1,200 flops, 16 ports | 16 chains, longest 1,038; shift simulation passed every chain on the stitched netlist of r10 | r10, `make scan-shift` |
+| SLVT share | at most 25% of cells | 0.8% after global-route repair (r11); 0.7% (730 of 99,860) on the r10 final database | fb98c86, r11; r10, `make check-slvt` |
 | four-state reset check | no unknown control output | passes | r10, `make xcheck` |
-| trunk arrival spread at the eight gates | 30 ps | 9.6 ps at SS and FF, routed and extracted | f51f523, r10 |
-| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 331.6 ps at SS (235.0 at FF); links at most 200.9 ps; clk_ctl 343.1 ps, routed and extracted | f51f523, r10 |
-| skew per domain | 80 ps | clk_core 47.9 ps, clk_ctl 18.7 ps, links at most 45.6 ps at SS, routed | f51f523, r10 |
-| clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | r10 |
-| gate enables against their gate's clock | setup met | met at SS and FF, routed | r10 |
-| setup and hold after the clock tree (estimated wires) | no negative slack | met at SS and FF, worst hold +13.4 ps; shift-mode hold +19.8 ps after its repair | f51f523, r10 |
-| setup and hold after global route and repair | no negative slack | setup +1.1 ps at SS, hold +10.1 ps at FF, overflow 0 | f51f523, r10 |
-| detailed route | no marker | 0 violations after five iterations (2 h 13 min at 10 threads, 38.0 GB) | f51f523, r10 |
-| setup and hold, routed and extracted (own extraction, functional mode) | no negative slack | **setup -3.6 ps at SS on one endpoint**, hold +6.6 ps at FF; the ECO stage was stopped in its detailed route | 68513d6, r10 |
-| setup and hold in sign-off, every mode and corner | no negative slack | functional setup **-3.6 ps at SS on one endpoint**, met at TT and FF; functional hold met (+6.6 ps at FF); **shift-mode hold -121.9 ps at SS** (54 endpoints, 174 at FF) and removal from `rst_ctl_n` -50.9 ps, missed | r10, sign-off run |
-| slew, capacitance and port buffers in sign-off | Liberty's limits | **slew over the limit on 89 pins at SS** (worst 658 ps on a scan input), 54 at TT, 64 at FF; **no port buffer on `scan_clk`**; capacitance met (r09: 12,725 scan-enable pins) | r10, sign-off run |
-| static IR drop | 2% per rail | **3.04% on VDD (21.3 mV) and 3.38% on VSS (23.7 mV), missed** (r09: 8.87% and 5.50%); feed points on every M9 strap at the 43.2 um parent rows | r10, sign-off run |
-| DRC and LVS | no error beyond a stock block's | both pass, with the thickened M8 and M9 mesh | r10, sign-off run |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes | all eleven files written from the final database, each corner in a session of its own | r10, `make views` |
-| sign-off | `SIGNOFF PASS` | **SIGNOFF OPEN**: 25 checks pass; electrical, ir and slack open, each listed in `signoff/pending`; power 145.9 mW (a first run, before the electrical row was listed, ended FAIL) | r10, `runs/signoff.csv` |
+| trunk arrival spread at the eight gates | 30 ps | 9.0 ps at SS on the tree's estimate (r11); 9.6 ps at SS and FF routed and extracted (r10) | fb98c86, r11; f51f523, r10 |
+| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 340.9 ps, links at most 221.9 ps, clk_ctl 362.5 ps at SS on the tree's estimate (r11); 331.6, 200.9 and 343.1 ps routed and extracted (r10) | fb98c86, r11; f51f523, r10 |
+| skew per domain | 80 ps | clk_core 35.0 ps, clk_ctl 32.0 ps, links at most 42.5 ps at SS on the estimate (r11) | fb98c86, r11 |
+| clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | fb98c86, r11 |
+| setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations | fb98c86, r11 |
+| setup and hold after global route and repair | no negative slack | worst clk_core setup +15.9 ps at SS, hold +10.6 ps at FF, overflow 0, 959,097 um of wire | fb98c86, r11 |
+| detailed route | no marker | r11 running when this table was written; r10: 0 violations after five iterations | r10 |
+| setup and hold, routed and extracted (own extraction, functional mode) | no negative slack | r10: **setup -3.6 ps at SS on one endpoint**, hold +6.6 ps at FF | 68513d6, r10 |
+| setup and hold in sign-off, every mode and corner | no negative slack | r10: functional setup **-3.6 ps at SS on one endpoint**; **shift-mode hold -121.9 ps at SS** (54 endpoints) and removal from `rst_ctl_n` -50.9 ps, missed | r10, sign-off run |
+| slew, capacitance and port buffers in sign-off | Liberty's limits | r10: **slew over the limit on 89 pins at SS**, **no port buffer on `scan_clk`**; every group traced and a repair placed at its cause in r11 (0 slew violations after the shift stage and after the global-route repair on estimates) | r10, sign-off run; r11 |
+| static IR drop | 2% per rail | r10: **3.04% on VDD and 3.38% on VSS, missed**; the r11 grid rebuilt under the r10 routing read 1.53% on VDD and 1.78% on VSS (`signoff run --only ir`) | r10, sign-off run; 7541c0e, trial |
+| DRC and LVS | no error beyond a stock block's | both pass on r10 | r10, sign-off run |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes | all written from the r10 final database; `make compare-views` found the LEF equal to the database and two Liberty defects (no AXI4-Lite arcs, output load counted twice), both fixed in the views session | r10; d80ff64 |
+| sign-off | `SIGNOFF PASS` | **SIGNOFF OPEN** on r10: 25 checks pass; electrical, ir and slack open, each listed in `signoff/pending`; no sign-off run on r11 yet | r10, `runs/signoff.csv` |
 
 What is closed: the specification and review table, the Murphi models, the reference model, the
-full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met, mutants and coverage
-(in CI), the constraints of both modes, the flow from synthesis to GDS from committed files
-(r09; in r10 the ECO stage was stopped and the routed database passed on by hand), the
-hand-off views, every clock target on the routed and extracted database (r10), the `scan_en` tree, a
-detailed route with no violation, DRC and LVS, and the project's own checks (scan shift,
-four-state, SLVT, floorplan, trunk report) with their self-tests on broken inputs.
-What is open: functional setup (-3.6 ps on one endpoint), because the ECO stage's detailed
-route takes about 25 minutes an iteration over the whole block and was stopped; shift-mode
-hold from the crossings into gated domains and the reset pins, which the repair after the
-clock tree did not see, because with `scan_en` held at 1 OpenSTA passes no edge through a
-clock gate (the scripts now leave `scan_en` free; this database predates that); slew on a few scan and logic inputs and the missing `scan_clk` port
-buffer; and the static IR drop, which needs denser M7 straps and so a new grid before
-placement (M7 straps at 5.4 um read 1.99% in a trial). Each stands in `signoff/pending`.
-The cell count is far above the plan's estimate at every output-queue depth; the design was
-neither padded nor cut. CI takes about 30 minutes against an aim of 20.
+full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met and the directed
+interface cases, mutants and coverage (in CI), the constraints of both modes, the flow from
+synthesis to GDS from committed files (r09), the hand-off views and their check, every clock
+target on the routed and extracted database of r10 and on the tree's estimate of r11, the
+`scan_en` tree, DRC and LVS (r10), and the project's own checks (scan shift, four-state, SLVT,
+floorplan, trunk report, views) with their self-tests on broken inputs.
+
+What is open: the sign-off of r11. Its flow carries a fix at the cause of each r10 miss: a
+denser grid (1.53% and 1.78% in a trial), a port buffer, repeaters and balancing on
+`scan_clk`, slew repairs after every hold repair and at global route, the reset pins held
+high in shift mode, setup margins after the tree and at global route, and an ECO stage that
+reroutes only the nets it changed. The run was in detailed routing when this README was
+written, so none of these is yet shown by the sign-off command, and each r10 miss stays in
+`signoff/pending`. The shift-mode repair of r11 added 7,472 hold buffers (r10: 2,876), most of
+them on short scan hops within the 20 ps margin. The cell count is far above the plan's
+estimate at every output-queue depth; the design was neither padded nor cut. CI was 1,816 s at
+the last landing, against an aim of 20 minutes; its steps now overlap, and the next landing
+measures them.
 
 ## Tools
 
