@@ -285,3 +285,8 @@ within 4.0 ps.
 Not run
 -------
 
+When this record was written the detailed route of r11 was running. The ECO stage, the
+final database, the trunk report on routed wires, the scan shift simulation on the final
+netlist, the views and the sign-off run of r11 had not run. The drop of the r11 grid is
+known only from the trial on the r10 routing. The 6,091 functional hold buffers after the
+tree (about as many as in r10) were not looked into.
