@@ -282,11 +282,57 @@ value was 5 to 14 ps high, because the output load of the constraints was counte
 base delay. With both fixed in the views session, the SS view agreed with the database
 within 4.0 ps.
 
+Detailed route and routed timing
+--------------------------------
+
+The detailed route ended with no violation after 1 h 34 min at 14 threads, with a peak
+of 40.4 GB (r10: 2 h 13 min at 10 threads, 38.0 GB)::
+
+   [INFO DRT-0199]   Number of violations = 6951.    (second iteration; r10 6,724)
+   [INFO DRT-0199]   Number of violations = 390.     (third; r10 403)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:25:15, elapsed time = 01:33:47, memory = 35320.57 (MB), peak = 40448.24 (MB)
+
+The trunk report on the routed database with its extracted parasitics passed at both
+corners (0 failures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - gate arrival spread
+     - 11.6 ps
+     - 10.6 ps
+   * - clk_core insertion
+     - 342.6 ps
+     - 250.9 ps
+   * - clk_ctl insertion
+     - 354.6 ps
+     - 257.4 ps
+   * - link insertion, at most
+     - 213.8 ps
+     - 163.3 ps
+   * - clk_core skew
+     - 39.3 ps
+     - ``-``
+
+The ECO stage's own extraction read::
+
+   eco: func mode routed setup WNS -24.2 ps, hold WNS 4.6 ps over SS and FF
+   eco: 96 slew and 0 capacitance violations in func mode
+
+The 15 ps setup margin at global route was not enough, and the worst routed slews are on
+a select net (``_090985_/B2`` and its neighbours at 395 ps), where the 15% slew margin did
+not cover the routed detour. The ECO stage went on to repair both and to reroute the
+changed nets. Its result is not recorded here.
+
 Not run
 -------
 
-When this record was written the detailed route of r11 was running. The ECO stage, the
-final database, the trunk report on routed wires, the scan shift simulation on the final
-netlist, the views and the sign-off run of r11 had not run. The drop of the r11 grid is
+The ECO stage's repair and route were running when this record was written. The final
+database, the scan shift simulation on the final netlist, the views and the sign-off run
+of r11 had not run. The drop of the r11 grid is
 known only from the trial on the r10 routing. The 6,091 functional hold buffers after the
 tree (about as many as in r10) were not looked into.

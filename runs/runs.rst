@@ -134,11 +134,11 @@ produce the figure.
    * - r11
      - 2b9c554 (placement), fb98c86 (route)
      - placement stopped at 20% overflow, clock tree, balanced scan clock and shift
-       repair, global route and repair, detailed route
-     - +15.9 after global-route repair
+       repair, global route and repair, detailed route, ECO stage started
+     - +15.9 after global-route repair, -24.2 routed (project extraction)
+     - 0 after global-route repair
+     - +4.6 (FF, routed)
      - 0
-     - +10.6 (FF)
-     - 0
-     - detailed route running when recorded
+     - 0 router violations
      - 18,389
      - *Denser grid, balanced scan clock, slew repairs and the placement divergence*

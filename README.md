@@ -40,14 +40,14 @@ change, and every later commit changes only the flow, the checks and the documen
 | scan chains | one domain each, at most 1,200 flops, 16 ports | 16 chains, longest 1,038; shift simulation passed every chain on the stitched netlist of r10 | r10, `make scan-shift` |
 | SLVT share | at most 25% of cells | 0.8% after global-route repair (r11); 0.7% (730 of 99,860) on the r10 final database | fb98c86, r11; r10, `make check-slvt` |
 | four-state reset check | no unknown control output | passes | r10, `make xcheck` |
-| trunk arrival spread at the eight gates | 30 ps | 9.0 ps at SS on the tree's estimate (r11); 9.6 ps at SS and FF routed and extracted (r10) | fb98c86, r11; f51f523, r10 |
-| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 340.9 ps, links at most 221.9 ps, clk_ctl 362.5 ps at SS on the tree's estimate (r11); 331.6, 200.9 and 343.1 ps routed and extracted (r10) | fb98c86, r11; f51f523, r10 |
-| skew per domain | 80 ps | clk_core 35.0 ps, clk_ctl 32.0 ps, links at most 42.5 ps at SS on the estimate (r11) | fb98c86, r11 |
+| trunk arrival spread at the eight gates | 30 ps | 11.6 ps at SS and 10.6 ps at FF, routed and extracted (r11 routed database); 9.6 ps in r10 | fb98c86, r11; f51f523, r10 |
+| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 342.6 ps at SS (250.9 at FF), links at most 213.8 ps, clk_ctl 354.6 ps, routed and extracted (r11 routed database); r10: 331.6, 200.9 and 343.1 ps | fb98c86, r11; f51f523, r10 |
+| skew per domain | 80 ps | clk_core 39.3 ps, clk_ctl 28.2 ps, links at most 63.2 ps at SS, routed and extracted (r11 routed database) | fb98c86, r11 |
 | clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | fb98c86, r11 |
 | setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations | fb98c86, r11 |
 | setup and hold after global route and repair | no negative slack | worst clk_core setup +15.9 ps at SS, hold +10.6 ps at FF, overflow 0, 959,097 um of wire | fb98c86, r11 |
-| detailed route | no marker | r11 running when this table was written; r10: 0 violations after five iterations | r10 |
-| setup and hold, routed and extracted (own extraction, functional mode) | no negative slack | r10: **setup -3.6 ps at SS on one endpoint**, hold +6.6 ps at FF | 68513d6, r10 |
+| detailed route | no marker | 0 violations (1 h 34 min at 14 threads, 40.4 GB peak) | fb98c86, r11 |
+| setup and hold, routed and extracted (own extraction, functional mode) | no negative slack | **setup -24.2 ps at SS**, hold +4.6 ps at FF, **96 slew pins over the limit** (a routed select net at 395 ps among them); the ECO stage that repairs them was running at the stop (r10: -3.6 ps) | fb98c86, r11 routed database |
 | setup and hold in sign-off, every mode and corner | no negative slack | r10: functional setup **-3.6 ps at SS on one endpoint**; **shift-mode hold -121.9 ps at SS** (54 endpoints) and removal from `rst_ctl_n` -50.9 ps, missed | r10, sign-off run |
 | slew, capacitance and port buffers in sign-off | Liberty's limits | r10: **slew over the limit on 89 pins at SS**, **no port buffer on `scan_clk`**; every group traced and a repair placed at its cause in r11 (0 slew violations after the shift stage and after the global-route repair on estimates) | r10, sign-off run; r11 |
 | static IR drop | 2% per rail | r10: **3.04% on VDD and 3.38% on VSS, missed**; the r11 grid rebuilt under the r10 routing read 1.53% on VDD and 1.78% on VSS (`signoff run --only ir`) | r10, sign-off run; 7541c0e, trial |
@@ -59,7 +59,7 @@ What is closed: the specification and review table, the Murphi models, the refer
 full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met and the directed
 interface cases, mutants and coverage (in CI), the constraints of both modes, the flow from
 synthesis to GDS from committed files (r09), the hand-off views and their check, every clock
-target on the routed and extracted database of r10 and on the tree's estimate of r11, the
+target on the routed and extracted databases of r10 and r11, the
 `scan_en` tree, DRC and LVS (r10), and the project's own checks (scan shift, four-state, SLVT,
 floorplan, trunk report, views) with their self-tests on broken inputs.
 
@@ -67,9 +67,10 @@ What is open: the sign-off of r11. Its flow carries a fix at the cause of each r
 denser grid (1.53% and 1.78% in a trial), a port buffer, repeaters and balancing on
 `scan_clk`, slew repairs after every hold repair and at global route, the reset pins held
 high in shift mode, setup margins after the tree and at global route, and an ECO stage that
-reroutes only the nets it changed. The run was in detailed routing when this README was
-written, so none of these is yet shown by the sign-off command, and each r10 miss stays in
-`signoff/pending`. The shift-mode repair of r11 added 7,472 hold buffers (r10: 2,876), most of
+reroutes only the nets it changed. r11 routed with 0 violations and met every clock target
+on its extracted wires, but its own extraction reads setup -24.2 ps at SS and 96 slew pins,
+and its ECO stage, which repairs them, was still running when this README was written. No
+sign-off run of r11 has taken place, so each r10 miss stays in `signoff/pending`. The shift-mode repair of r11 added 7,472 hold buffers (r10: 2,876), most of
 them on short scan hops within the 20 ps margin. The cell count is far above the plan's
 estimate at every output-queue depth; the design was neither padded nor cut. CI was 1,816 s at
 the last landing, against an aim of 20 minutes; its steps now overlap, and the next landing
