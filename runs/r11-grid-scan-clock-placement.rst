@@ -294,7 +294,7 @@ of 40.4 GB (r10: 2 h 13 min at 10 threads, 38.0 GB)::
    [INFO DRT-0267] cpu time = 19:25:15, elapsed time = 01:33:47, memory = 35320.57 (MB), peak = 40448.24 (MB)
 
 The trunk report on the routed database with its extracted parasitics passed at both
-corners (0 failures):
+corners (0 failures, excerpt in ``runs/r11-trunk-report.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -317,6 +317,9 @@ corners (0 failures):
    * - clk_core skew
      - 39.3 ps
      - ``-``
+
+.. image:: pictures/routed_r11.png
+   :width: 600
 
 The ECO stage's own extraction read::
 

@@ -6,10 +6,12 @@ all), matches links to the 16 vaults once per core cycle with iSLIP, and deliver
 whole to its vault's port. It is hardened as one flat block, `reedmace_xbar`, on ASAP7 at
 900 MHz, with a planned clock trunk and eight regional clock gates.
 
-![Routed layout: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
+![Routed layout of run r11: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed_r11.png)
 
-The picture is the final database of run r10 (commit 68513d6), drawn by `make routed-picture`
-with the supply grid and the standard cells hidden.
+The picture is the routed database of run r11 (commit fb98c86, before its ECO stage), drawn
+by `scripts/routed_picture.tcl` with `PICTURE_DB` set to `7_route.odb`, the supply grid and
+the standard cells hidden. `runs/pictures/routed.png` is the final database of run r10, drawn
+by `make routed-picture`.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the integration notes in
