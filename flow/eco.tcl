@@ -164,7 +164,8 @@ set pins_before [net_pins $block]
 
 # Repair on the extracted parasitics
 # The incremental global route keeps the routing stage's layers and
-# adjustments.
+# adjustments. The setup margin of 5 ps covers the new wires of the changed
+# nets, which are timed here on global-route estimates.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
@@ -177,7 +178,7 @@ if {$slew_violations > 0 || $capacitance_violations > 0} {
   set_case_analysis $scan_value $scan_ports
 }
 if {$setup_slack < 0.0} {
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
 }
 if {$mode eq "func" && [sta::worst_slack_cmd min] < 0.0} {
   repair_timing -hold -hold_margin 5

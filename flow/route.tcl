@@ -109,21 +109,24 @@ report_design_area
 report_slack grt
 
 # Repair slew, load and timing on the routed estimate
-# The slew margin covers routed detours, which took a 104-load select net
-# from under 288 ps on estimates to 340 ps at sign-off.
-repair_design -slew_margin 15 -cap_margin 10
+# The slew margin covers routed detours and coupling. A 104-load select net
+# rose from under 288 ps on estimates to 340 ps at sign-off in r10, and
+# from within the 15% margin to 395 ps in r11's extraction, so the margin
+# is 30% (a limit of 224 ps on estimates).
+repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 # Repair timing with margin
-# The setup margin covers detailed routing and extraction, which moved the
-# worst path by 5 ps after the global-route repair. Slew is repaired again
-# after hold, since hold buffers can drive long wires.
+# The setup margin covers detailed routing and extraction: r11 met its
+# 15 ps margin here (+15.9 ps) and read -24.2 ps routed and extracted, a
+# loss of 40 ps. Slew is repaired again after hold, since hold buffers can
+# drive long wires.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 40 -repair_tns 100
 repair_timing -hold -hold_margin 10
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

@@ -74,9 +74,9 @@ on its extracted wires, but its own extraction reads setup -24.2 ps at SS and 96
 and its ECO stage, which repairs them, was still running when this README was written. No
 sign-off run of r11 has taken place, so each r10 miss stays in `signoff/pending`. The shift-mode repair of r11 added 7,472 hold buffers (r10: 2,876), most of
 them on short scan hops within the 20 ps margin. The cell count is far above the plan's
-estimate at every output-queue depth; the design was neither padded nor cut. CI was 1,816 s at
-the last landing, against an aim of 20 minutes; its steps now overlap, and the next landing
-measures them.
+estimate at every output-queue depth; the design was neither padded nor cut. CI took 1,264 s with
+its steps overlapped (measured by the CI run of commit 236d48a; 1,816 s before the overlap),
+against an aim of 20 minutes (1,200 s): 64 s over.
 
 ## Tools
 
