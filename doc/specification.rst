@@ -666,8 +666,9 @@ Verification
 The self-checking testbench ``reedmace_xbar_tb`` sees only the block's ports and is
 written from the *Reedmace-XBAR interface*, as is the Python reference model
 (``model/reference.py``) that gives the expected packet and cycle behaviour and the hash
-vectors. The testbench runs in Verilator, each run selected with ``+test=NAME``, and all
-twelve runs take under 40 s together. Each run has a watchdog, checks ``ctl_phase`` in
+vectors. The testbench runs in Verilator, each run selected with ``+test=NAME``. The sign-off
+bench holds the twelve runs below and the six directed interface cases after them; the
+eighteen took 64 s together in one sign-off bench run at four threads. Each run has a watchdog, checks ``ctl_phase`` in
 every core cycle, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 .. list-table:: Testbench runs
@@ -714,6 +715,25 @@ every core cycle, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last lin
        which every link still steers by the register
    * - random
      - Random lengths, vaults, gaps and vault credit delays on all links, with a seed
+   * - two_links_one_vault
+     - Two links, then all four, send to one vault in one link cycle; either order is
+       accepted, and behind an empty pool the grant pointer decides
+   * - credit_with_match
+     - Vault credits returned on the edge that charges a match at the same pool, and
+       near the match of a packet to an idle vault
+   * - write_in_traffic
+     - INIT_CREDITS raised and lowered while a vault holds slots, and HASH_SEL changed
+       twice with all four links sending; headers sampled before a write use the old
+       value
+   * - link_reset_in_traffic
+     - Each ``rst_lnki_n`` with a five-flit packet in transfer and a packet in
+       progress at the link; only that link's state is cleared
+   * - core_reset_in_traffic
+     - ``rst_core_n`` with packets in transfer at three vaults; credits, flits and a
+       register write during the reset, and the pools after it
+   * - ctl_reset_in_traffic
+     - ``rst_ctl_n`` with a HASH_SEL write response and a read outstanding, an access
+       in the first cycle after release, and steering by the written HASH_SEL after
 
 Only the workload run prints ``line_rate_permille`` and only the latency run prints
 ``idle_latency_cycles``.
