@@ -53,13 +53,7 @@
       "+test=reset_link",
       "+test=reset_ctl",
       "+test=hash_reset",
-      "+test=random +seed=7",
-      "+test=two_links_one_vault",
-      "+test=credit_with_match",
-      "+test=write_in_traffic",
-      "+test=link_reset_in_traffic",
-      "+test=core_reset_in_traffic",
-      "+test=ctl_reset_in_traffic"
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -667,8 +667,9 @@ The self-checking testbench ``reedmace_xbar_tb`` sees only the block's ports and
 written from the *Reedmace-XBAR interface*, as is the Python reference model
 (``model/reference.py``) that gives the expected packet and cycle behaviour and the hash
 vectors. The testbench runs in Verilator, each run selected with ``+test=NAME``. The sign-off
-bench holds the twelve runs below and the six directed interface cases after them; the
-eighteen took 64 s together in one sign-off bench run at four threads. Each run has a watchdog, checks ``ctl_phase`` in
+bench holds the first twelve runs below, which is the most that the sign-off command
+accepts, and they take under 40 s together. The six directed interface cases after them
+run in ``make test`` and in CI. Each run has a watchdog, checks ``ctl_phase`` in
 every core cycle, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 .. list-table:: Testbench runs

@@ -142,3 +142,14 @@ produce the figure.
      - 0 router violations
      - 18,389
      - *Denser grid, balanced scan clock, slew repairs and the placement divergence*
+   * - r12
+     - f54678f
+     - the r11 flow rebuilt from synthesis with setup and slew margins of 40 ps and 30%
+       at global route, detailed route, ECO stage
+     - +42.0 after global-route repair, +21.9 routed (project extraction)
+     - 0 routed (project extraction)
+     - +5.7 (FF, routed)
+     - 0
+     - 0 router violations
+     - 18,507
+     - *Routing margins from the r11 extraction*

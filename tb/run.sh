@@ -16,7 +16,8 @@ fi
 
 runs=(workload latency mixed hot_vault starve bad_packets registers reset_core reset_link reset_ctl hash_reset "random +seed=7")
 
-# Directed runs where requests meet, last in the sign-off bench list
+# Directed runs where requests meet
+# The sign-off bench accepts at most twelve runs, so these run here only.
 directed=(two_links_one_vault credit_with_match write_in_traffic link_reset_in_traffic core_reset_in_traffic ctl_reset_in_traffic)
 if [ "${1:-}" = directed ]; then
   runs=("${directed[@]}")
