@@ -41,8 +41,10 @@ signoff-item-signoff:
 signoff-item-xcheck: xcheck
 signoff-item-check-slvt: check-slvt
 signoff-item-check-floorplan: check-floorplan
-signoff-item-trunk-report-ss: trunk-report-ss
-signoff-item-trunk-report-ff: trunk-report-ff
+# Report the trunk on the final database and its extracted wires
+signoff-item-trunk-report-ss signoff-item-trunk-report-ff: signoff-item-trunk-report-%: $(FINAL_DB)
+	TRUNK_SPEF=$(RESULTS)/8_final.spef $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  trunk-report-$* TRUNK_DB=$(FINAL_DB)
 signoff-item-scan-shift: scan-shift
 
 # Supply feed points for the drop analysis
