@@ -61,7 +61,7 @@ the die edge carries only the pins, and no route of yours may cross the block.
 Clocks
 ------
 
-.. list-table:: Clock arrivals, routed and extracted (run r10)
+.. list-table:: Clock arrivals, routed and extracted (run r12)
    :header-rows: 1
    :widths: 16 14 30 22 18
 
@@ -73,18 +73,18 @@ Clocks
    * - ``clk_core``
      - 900 MHz
      - west edge, southwest corner
-     - 331.6 ps (235.0 ps at FF)
-     - 47.9 ps
+     - 340.1 ps (248.5 ps at FF)
+     - 37.4 ps
    * - ``clk_ctl``
      - 450 MHz
      - none, made on the block
-     - 343.1 ps
-     - 18.7 ps
+     - 351.1 ps
+     - 28.0 ps
    * - ``clk_lnk0`` to ``clk_lnk3``
      - 781.25 MHz
      - south edge, west end of each link port
-     - 200.9 ps at most
-     - 45.6 ps at most
+     - 212.3 ps at most
+     - 61.4 ps at most
 
 ``clk_core`` comes from the cube's core PLL. Inside the block it passes a pin buffer
 and the scan multiplexer and runs on a planned trunk to eight regional gates. Each
@@ -167,9 +167,9 @@ each within one clock domain and at most 1,200 flops long. They are stitched in
 placement order and never end on a synchronizer's first stage, and synchronizer flops
 are left out of them. Every scan flop drives its chain from an inverting output, and a
 chain of odd length therefore shows its input inverted. The chain list that stitching
-writes gives the domain, length and end flops of each chain. In run r10 the longest
+writes gives the domain, length and end flops of each chain. In run r12 the longest
 chain held 1,038 flops, and the shift simulation passed every chain in 1,520 cycles on
-the stitched netlist. It has not been run on the routed netlist.
+the final netlist.
 
 .. list-table:: Pins during shift
    :header-rows: 1
@@ -245,12 +245,36 @@ Hand-off views
      - Arrival of ``clk_core`` at each regional gate and at the leaves, at SS and FF
 
 ``make views`` wrote the eleven files of these views, all but the trunk report, from
-the final database of run r10. Each Liberty view was written in a separate session
+the final database of run r12. Each Liberty view was written in a separate session
 from the extracted parasitics of its corner, because with several corners loaded every
 view took the slow corner's clock to output, which would hide hold misses at your
 level. Time each corner with the view of that corner, and use only views of the final
 database, because the clock latency of an earlier database differs from the routed
 one.
+
+``make compare-views`` checked the r12 views against the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - view
+     - agreement with the database
+   * - LEF pins
+     - 2,807 pins (2,805 signal, 2 supply) against 2,807 terminals, every pin on its
+       planned side, layer and shape; 61 supply shapes on M9 against 61
+   * - LEF obstructions
+     - M1 to M9, over the core
+   * - Liberty setup and hold
+     - equal to the block's own timing (0.0 ps) at ``lnk3_flit[127]``,
+       ``vault0_credit`` and ``s_axi_wdata[0]``, at SS, TT and FF
+   * - Liberty clock to output
+     - within 4.3 ps of the block's own timing at ``lnk0_credit[3]``,
+       ``vault15_flit[127]``, ``s_axi_rdata[0]`` and ``ctl_phase`` (the view is the
+       faster one, by at most 4.3 ps at SS, 3.1 ps at TT and 2.5 ps at FF)
+
+Because the views give the block's outputs up to 4.3 ps early, keep 5 ps more setup
+margin on paths that start at the block's outputs.
 
 The Liberty views leave out the driving cell of the block's inputs and the load on its
 outputs, and your driver and load are counted once, at your level. The AXI4-Lite arcs

@@ -106,3 +106,57 @@ The ECO stage's own extraction of the routed database::
 
 The setup loss from estimates to extracted wires was 20 ps this time (42.0 to 21.9 ps),
 so the 40 ps margin leaves about 20 ps at SS.
+
+ECO stage
+---------
+
+The functional round found nothing to repair and kept the routed database. The shift
+round repaired the -8.4 ps of shift-mode hold with hold buffers off the functional paths
+that are within 50 ps of their limit (745 pins held), and rerouted only the nets that
+changed::
+
+   [INFO RSZ-0046] Found 52 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 53 hold buffers.
+   eco: 53 new cells, 0 resized cells, 106 nets to reroute
+   eco: 125423 of 125493 fillers put back
+   [INFO DRT-0199]   Number of violations = 104.
+   [INFO DRT-0199]   Number of violations = 73.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:22:19, elapsed time = 00:42:50, memory = 37274.44 (MB), peak = 40955.67 (MB)
+   eco: 53 new cells, 0 resized cells, 106 nets rerouted, 0 violations after detailed route
+
+This is the first repair that the stage routed to its end. It did not reach its aim of
+about 30 minutes: the stage took 68 minutes with its four extractions, and the detailed
+route 43 minutes, of which the first two passes over the whole block took 36. Those
+passes found about 100 violations although the old fillers stood where they were, so the
+refill was not their only source. The first pass's check of the whole block is the next
+thing to cut, for example with a routing region around the changed nets.
+
+Final database and checks
+-------------------------
+
+The final database has 18,513 um\ :sup:`2` of cells (53%) and 992 SLVT cells of 104,469
+(0.9%). The project's own checks on it all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - trunk report at SS, final database and SPEF
+     - 0 failures: gate spread 10.5 ps, clk_core insertion 340.1 ps, skew 37.4 ps,
+       clk_ctl 351.1 ps, links at most 212.3 ps, gated share 67.3%
+   * - trunk report at FF
+     - 0 failures: gate spread 9.7 ps, clk_core insertion 248.5 ps
+   * - scan shift on the final netlist
+     - 16 chains, longest 1,038 flops, 1,520 shift cycles
+   * - four-state reset check
+     - 4,582 samples, 0 unknown values
+   * - SLVT share
+     - 0.9%
+   * - floorplan check (placed database)
+     - passes
+
+The trunk report in ``make signoff`` read the clock-tree database by default. It now reads
+the final database and its SPEF.

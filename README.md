@@ -6,12 +6,10 @@ all), matches links to the 16 vaults once per core cycle with iSLIP, and deliver
 whole to its vault's port. It is hardened as one flat block, `reedmace_xbar`, on ASAP7 at
 900 MHz, with a planned clock trunk and eight regional clock gates.
 
-![Routed layout of run r11: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed_r11.png)
+![Routed layout of run r12: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
 
-The picture is the routed database of run r11 (commit fb98c86, before its ECO stage), drawn
-by `scripts/routed_picture.tcl` with `PICTURE_DB` set to `7_route.odb`, the supply grid and
-the standard cells hidden. `runs/pictures/routed.png` is the final database of run r10, drawn
-by `make routed-picture`.
+The picture is the final database of run r12 (commit f54678f), drawn by
+`make routed-picture` with the supply grid and the standard cells hidden.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -37,19 +35,19 @@ change, and every later commit changes only the flow, the checks and the documen
 | cells at synthesis | about 50,000 (estimate), 100,000 ceiling | 93,368 at `OQ_DEPTH` 1, **far above the estimate** | 203828a, [r01](runs/r01-oq-depth.rst) |
 | `OQ_DEPTH` | 1 to 3, nearest 50,000 cells | 1 | r01 |
 | outline, and the die-area goal | 2:1, vault edge long; at most 35,900 um2 | die 266.436 x 134.730 um (35,897 um2), core 263.736 x 132.030 um, now fixed in the floorplan script | 8f93e46; fb98c86, r11 |
-| starting utilization | 46% | 45.9% of cells and macros at floorplan, 48.5% placed, 53% after global-route repair (18,389 um2) | fb98c86, r11, `make check-floorplan` |
-| band utilization | at most about 55% | south 39.7%, macro row 10.6%, north 48.2% | fb98c86, r11, `make check-floorplan` |
-| scan chains | one domain each, at most 1,200 flops, 16 ports | 16 chains, longest 1,038; shift simulation passed every chain on the stitched netlist of r10 | r10, `make scan-shift` |
-| SLVT share | at most 25% of cells | 0.8% after global-route repair (r11); 0.7% (730 of 99,860) on the r10 final database | fb98c86, r11; r10, `make check-slvt` |
-| four-state reset check | no unknown control output | passes | r10, `make xcheck` |
-| trunk arrival spread at the eight gates | 30 ps | 11.6 ps at SS and 10.6 ps at FF, routed and extracted (r11 routed database); 9.6 ps in r10 | fb98c86, r11; f51f523, r10 |
-| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 342.6 ps at SS (250.9 at FF), links at most 213.8 ps, clk_ctl 354.6 ps, routed and extracted (r11 routed database); r10: 331.6, 200.9 and 343.1 ps | fb98c86, r11; f51f523, r10 |
-| skew per domain | 80 ps | clk_core 39.3 ps, clk_ctl 28.2 ps, links at most 63.2 ps at SS, routed and extracted (r11 routed database) | fb98c86, r11 |
-| clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | fb98c86, r11 |
-| setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations | fb98c86, r11 |
-| setup and hold after global route and repair | no negative slack | worst clk_core setup +15.9 ps at SS, hold +10.6 ps at FF, overflow 0, 959,097 um of wire | fb98c86, r11 |
-| detailed route | no marker | 0 violations (1 h 34 min at 14 threads, 40.4 GB peak) | fb98c86, r11 |
-| setup and hold, routed and extracted (own extraction, functional mode) | no negative slack | **setup -24.2 ps at SS**, hold +4.6 ps at FF, **96 slew pins over the limit** (a routed select net at 395 ps among them); the ECO stage that repairs them was running at the stop (r10: -3.6 ps) | fb98c86, r11 routed database |
+| starting utilization | 46% | 45.9% of cells and macros at floorplan, 48.5% placed, 53% on the final database (18,513 um2) | f54678f, r12, `make check-floorplan` |
+| band utilization | at most about 55% | south 39.7%, macro row 10.6%, north 48.2% (placed) | f54678f, r12, `make check-floorplan` |
+| scan chains | one domain each, at most 1,200 flops, 16 ports | 16 chains, longest 1,038; shift simulation passed every chain (1,520 shift cycles) on the final netlist | f54678f, r12, `make scan-shift` |
+| SLVT share | at most 25% of cells | 0.9% (992 of 104,469) on the final database | f54678f, r12, `make check-slvt` |
+| four-state reset check | no unknown control output | passes (4,582 samples, 0 unknown) | bd4d550, `make xcheck` |
+| trunk arrival spread at the eight gates | 30 ps | 10.5 ps at SS and 9.7 ps at FF on the final database and its SPEF ([excerpt](runs/r12-trunk-report.txt)) | f54678f, r12 |
+| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 340.1 ps at SS (248.5 at FF), links at most 212.3 ps, clk_ctl 351.1 ps, on the final database and its SPEF | f54678f, r12 |
+| skew per domain | 80 ps | clk_core 37.4 ps, clk_ctl 28.0 ps, links at most 61.4 ps at SS, on the final database and its SPEF | f54678f, r12 |
+| clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | f54678f, r12 |
+| setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations (r12 repeats r11 to this stage) | f54678f, r12 |
+| setup and hold after global route and repair | no negative slack | worst setup +42.0 ps at SS (40 ps margin), hold +10.6 ps at FF, overflow 0, 961,915 um of wire | f54678f, r12 |
+| detailed route | no marker | 0 violations (1 h 56 min at 14 threads, 39.4 GB peak); the ECO stage rerouted 106 nets with 0 violations | f54678f, r12 |
+| setup and hold, routed and extracted (own extraction) | no negative slack | functional setup +21.9 ps at SS, hold +5.7 ps at FF, 0 slew violations; shift-mode hold -8.4 ps, repaired by the ECO stage with 53 hold buffers (r11: setup -24.2 ps, 96 slew pins) | f54678f, r12 |
 | setup and hold in sign-off, every mode and corner | no negative slack | r10: functional setup **-3.6 ps at SS on one endpoint**; **shift-mode hold -121.9 ps at SS** (54 endpoints) and removal from `rst_ctl_n` -50.9 ps, missed | r10, sign-off run |
 | slew, capacitance and port buffers in sign-off | Liberty's limits | r10: **slew over the limit on 89 pins at SS**, **no port buffer on `scan_clk`**; every group traced and a repair placed at its cause in r11 (0 slew violations after the shift stage and after the global-route repair on estimates) | r10, sign-off run; r11 |
 | static IR drop | 2% per rail | r10: **3.04% on VDD and 3.38% on VSS, missed**; the r11 grid rebuilt under the r10 routing read 1.53% on VDD and 1.78% on VSS (`signoff run --only ir`) | r10, sign-off run; 7541c0e, trial |
