@@ -1,8 +1,6 @@
 # Reedmace-XBAR channel straps
-# Copies the core M5 straps that stand in the gaps between macros to 2.7 um
-# steps, over the height of the macro row only, with every via that joins
-# the strap to the rails below and the M6 straps above (none to M7).
 
+# Copy the M5 strap of each channel over the macro row
 proc add_channel_straps {halo step edge} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -48,7 +46,7 @@ proc add_channel_straps {halo step edge} {
     }
     foreach gap $gaps {
       lassign $gap lo hi
-      # The strap inside the gap is the reference for its copies
+      # Find the reference strap inside the gap
       set ref ""
       foreach w $straps {
         if {[$w xMin] >= $lo && [$w xMax] <= $hi} { set ref $w ; break }
@@ -58,6 +56,8 @@ proc add_channel_straps {halo step edge} {
       }
       set rx0 [$ref xMin]
       set rx1 [$ref xMax]
+
+      # Take its vias to the rails and to the M6 straps, none to M7
       set ref_vias {}
       foreach v $vias {
         set cx [expr {([$v xMin] + [$v xMax]) / 2}]

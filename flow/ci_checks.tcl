@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Check that no macros overlap
 foreach first $macros {
   foreach second $macros {
     if {[$first getName] >= [$second getName]} continue
@@ -90,8 +91,8 @@ if {$open_pins} {
   fail "$open_pins supply pins unconnected in all"
 }
 
-# Cells are not legalized yet, so the grid is checked with the macros and
-# taps only, and the cells by their pins above.
+# Check the grid with the macros and taps only
+# Cells are not legalized yet, so they are checked by their supply pins above.
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fail "power grid $net: $message"

@@ -41,13 +41,15 @@ set dbu [$block getDbUnitsPerMicron]
 # The platform's clock estimate (51 ohm/um) is for thin wires. M5 suits the
 # leaf nets and overstates the wide M6 and M7 trunk.
 set_wire_rc -clock -layer M5
+
+# Keep repair to the cells that synthesis maps to
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 # Legalize the global placement
 detailed_placement
 puts "cts: placement legalized"
 
-# Trunk settings
+# Choose the trunk cells and spacing
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set branch_master [$db findMaster BUFx8_ASAP7_75t_SL]
 set trunk_spacing 110.0
@@ -110,8 +112,8 @@ proc clock_buffer {name master x y input} {
 }
 
 # Buffer an L-shaped run and return the net at its far end
-# The first buffer stands first_offset um from the start, the others evenly beyond
-# it.
+# The first buffer stands first_offset um from the start and the others
+# evenly beyond it.
 proc trunk_run {name input from to vertical_first {first_offset 0.0}} {
   global trunk_master trunk_spacing trunk_nets trunk_cells
   lassign $from x0 y0
@@ -242,8 +244,7 @@ foreach side {0 1} {
 
 # Connect and place the gates
 # Each gate sits on its column, at the mean height of its row of gates, so
-# that every stub has the same length. The offset from its own load centroid
-# is reported.
+# that every stub has the same length.
 foreach number {0 1 2 3 4 5 6 7} {
   set gate [dict get $gates $number]
   lassign [dict get $tap_point [expr {$number % 4}]] x
@@ -274,6 +275,8 @@ foreach iterm $ungated {
   }
   dict lappend groups $best $iterm
 }
+
+# Split the large groups
 # A group of more than 400 sinks is split across its longer side into two
 # branches, because one tree over the whole group needs a level more than the
 # gated trees and set the latest clk_core arrival.
@@ -357,6 +360,7 @@ foreach link {0 1 2 3} {
   lappend leaf_roots [[$link_mux getFirstOutput] getNet]
 }
 
+# Detach the macro clock pins
 set macro_pins {}
 foreach net $leaf_roots {
   foreach iterm [$net getITerms] {
@@ -372,6 +376,8 @@ puts "cts: [llength $macro_pins] macro clock pins detached"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# Legalize the new cells
 detailed_placement
 
 # Fix the trunk in place
@@ -448,8 +454,8 @@ foreach entry $macro_pins {
 puts "cts: $index macro clock buffers"
 
 # Time the built tree
-# Wires of ideal clock nets are not estimated, so the clocks are propagated
-# first.
+# Propagate the clocks first, because wires of ideal clock nets are not
+# estimated.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -494,6 +500,7 @@ foreach net $balance_roots {
 set target [expr {$latest - $balance_window}]
 puts [format "cts: latest sink %.1f ps, roots raised to %.1f ps" $latest $target]
 
+# Insert the delay chains
 set delay_master [$db findMaster BUFx2_ASAP7_75t_SL]
 set delay_cells 0
 dict for {net first} $earliest {
@@ -520,6 +527,8 @@ dict for {net first} $earliest {
   move_inst $last $x $y
   puts [format "cts: %s from %.1f ps, %d delay buffers" $name $first $count]
 }
+
+# Legalize the delay buffers
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -540,9 +549,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # Repair setup at SS
-# SLVT cells are allowed here only, for the paths that need them. The
-# margin keeps the routed and extracted slack clear of zero, since real
-# wires replace the estimates at global route.
+# SLVT cells are allowed here only, for the paths that need them. The 20 ps
+# margin keeps the routed and extracted slack clear of zero once real wires
+# replace the estimates at global route.
 set cells_before [llength [$block getInsts]]
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
@@ -563,7 +572,7 @@ estimate_parasitics -placement
 write_db $build/6_1_cts.odb
 puts "cts: wrote $build/6_1_cts.odb"
 
-# Report per clock
+# Report slack per clock
 foreach clock {clk_core clk_ctl clk_lnk0 clk_lnk1 clk_lnk2 clk_lnk3} {
   set worst 0.0
   set total 0.0

@@ -29,6 +29,7 @@ foreach corner {ss ff} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
+# Read the database of this round
 # The functional round reads the routed database and the shift round reads
 # the result of the functional one.
 set mode $::env(ECO_MODE)
@@ -48,6 +49,7 @@ if {$step eq "extract"} {
   exit
 }
 
+# Read the extracted parasitics
 read_spef -corner ss $build/$stem.spef
 read_spef -corner ff $build/$stem.spef
 set clock_tree_built 1
@@ -73,11 +75,15 @@ if {$step eq "critical"} {
   exit
 }
 
+# Read the constraints of this mode
 read_sdc constraints/$mode.sdc
 if {$mode eq "shift"} {
-  # Free scan_en, as in shift_hold.tcl, so that the gated registers are timed
+  # Free scan_en so that the gated registers are timed, as in the clock
+  # tree stage
   unset_case_analysis [get_ports scan_en]
 }
+
+# Keep repair to the cells that synthesis maps to, and SLVT
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
 # Measure the routed slack
@@ -163,8 +169,8 @@ foreach inst [$block getInsts] {
 set pins_before [net_pins $block]
 
 # Repair on the extracted parasitics
-# The incremental global route keeps the routing stage's layers and
-# adjustments. The setup margin of 5 ps covers the new wires of the changed
+# The incremental global route repeats the routing stage's layers and
+# adjustments. The 5 ps setup margin covers the new wires of the changed
 # nets, which are timed here on global-route estimates.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
@@ -214,6 +220,7 @@ if {$mode eq "shift"} {
   repair_timing -hold -hold_margin 5
   unset_dont_touch [dict values $held]
 
+  # Add delay cells where hold still fails
   set delay_cells 0
   foreach end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 10000 \
       -endpoint_path_count 1] {
@@ -319,7 +326,7 @@ foreach filler $fillers {
 }
 puts "eco: $restored of [llength $fillers] fillers put back"
 
-# Reroute them globally
+# Reroute the changed nets globally
 dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -343,11 +350,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Route in detail
-# The router keeps every wire that is left and routes only the others, but
-# its first pass still checks the whole block. It can stop with DRT-1231 on
-# a pin of a net that the repair did not touch. That net's wire is then
-# destroyed, pin_access rebuilds the router's copy of the design from the
-# database, and the route starts over.
+# The router keeps every remaining wire, but its first pass still checks the
+# whole block and can stop with DRT-1231 on a pin of a net that the repair
+# did not touch. That net's wire is then destroyed, pin_access rebuilds the
+# router's copy of the design from the database, and the route starts over.
 set drc_report $build/7_eco_drc.rpt
 set route_options {-drc_report_iter_step 5 -verbose 1}
 for {set attempt 1} {1} {incr attempt} {

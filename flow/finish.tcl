@@ -29,11 +29,12 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # Thicken the top mesh
-# M8 and M9 carry no signals, so these straps are added after routing and
-# change neither placement nor routing. Each 21.6 um pitch gets two more VDD
-# straps and one more VSS strap. They stand 2.4 um or more from the other
-# supply, since pdngen drops a new strap that comes closer to an existing one.
-# Every M9 strap is a supply pin, so the LEF view shows all 36 VDD and 25 VSS.
+# These straps are added after routing, because M8 and M9 carry no signals
+# and the straps change neither placement nor routing. Each 21.6 um pitch
+# gets two more VDD straps and one more VSS strap, 2.4 um or more from the
+# other supply, because pdngen drops a new strap that comes closer to an
+# existing one. Every M9 strap is a supply pin, so the LEF view shows all
+# 36 VDD and 25 VSS.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 foreach layer {M8 M9} {
@@ -81,12 +82,14 @@ if {$open_pins} {
 }
 puts "finish: every supply pin is connected"
 
-# Write the database, the DEF and the netlist
-# Extraction drops the router's patches, so everything is written before it.
+# Write the database, DEF and netlist
+# They are written before extraction, because extraction drops the router's
+# patches.
 write_db $build/8_final.odb
 write_def $build/8_final.def
 puts "finish: wrote $build/8_final.odb and $build/8_final.def"
 
+# Leave fillers, decaps and taps out of the netlist
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 
-# Macro row geometry
+# Size the macro row
 # Each link has two mirrored pairs. The pins of a pair face a shared channel
 # wide enough for the write and read control and the hold buffers on the
 # macro inputs. Pairs and links stand back to back with a halo each.
@@ -39,10 +39,10 @@ set channel 10.8
 set group_width [expr {4 * $macro_width + 2 * $channel + 2 * $halo}]
 set row_min_width [expr {4 * ($group_width + 2 * $halo)}]
 
-# Outline
-# The outline is frozen at 266.436 x 134.730 um, the figure derived at RTL
-# freeze: 46% of cells (scan flops counted) and macros, 2:1, never narrower
-# than the macro row. The derivation is printed beside it for comparison.
+# Set the frozen outline
+# The die stays at 266.436 x 134.730 um, as derived at RTL freeze. The width
+# derived now (46% of cells with scan flops and macros, 2:1, no narrower than
+# the macro row) is printed beside it for comparison.
 set site_width 0.054
 set row_height 0.27
 set margin 1.35
@@ -65,10 +65,10 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 suppress_message PPL 70
 
-# South band
-# It holds each link's input registers, head-length store and credit logic.
-# The ingress is mostly registers, so its logic is taken as equal to its flop
-# area, and the band is sized for 55% at most.
+# Size the south band
+# The band holds each link's input registers, head-length store and credit
+# logic. Its logic is taken as equal to its flop area, because the ingress is
+# mostly registers, and the band is sized for 55% at most.
 set ingress_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -113,7 +113,8 @@ foreach inst [$block getInsts] {
 
 # Block the channels
 # Soft blockages keep the global placer out of the channels, so that their
-# mouths stay open for the macro pins. Legalization and repair may still use them.
+# mouths stay open for the macro pins. Legalization and repair may still use
+# them.
 set channels 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "MY"} continue
@@ -132,7 +133,7 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# Pin tracks
+# Find the pin tracks
 set track_origin {}
 foreach layer_name {M4 M5 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -145,6 +146,7 @@ foreach layer_name {M4 M5 M7} {
   dict set track_origin $layer_name [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
 }
 
+# Snap a position to the nearest track
 proc on_track {layer_name position} {
   global track_origin dbu
   lassign [dict get $track_origin $layer_name] first step
@@ -152,6 +154,7 @@ proc on_track {layer_name position} {
   return [expr {($first + $index * $step) / double($dbu)}]
 }
 
+# Place a pin on a die edge
 proc place_edge_pin {name layer edge position} {
   set size [expr {$layer eq "M7" ? 0.032 : 0.024}]
   set die [[ord::get_db_block] getDieArea]
@@ -165,7 +168,7 @@ proc place_edge_pin {name layer edge position} {
   place_pin -pin_name $name -layer $layer -location $location -pin_size $pin_size -force_to_die_boundary
 }
 
-# Link pins
+# Place the link pins
 # Each link's port is centred under its four macros, with its clock and reset
 # at the west end.
 foreach link {0 1 2 3} {
@@ -181,8 +184,9 @@ foreach link {0 1 2 3} {
   }
 }
 
-# Vault pins
-# About 2,100 pins share the north edge, so neighbours alternate between M5 and M7.
+# Place the vault pins
+# About 2,100 pins share the north edge, so neighbours alternate between M5
+# and M7.
 set column_width [expr {$core_width / 16.0}]
 for {set vault 0} {$vault < 16} {incr vault} {
   set names {}
@@ -198,9 +202,9 @@ for {set vault 0} {$vault < 16} {incr vault} {
   }
 }
 
-# West pins
-# clk_core and rst_core_n enter at the southwest corner, scan pins follow,
-# and the control port sits at mid-height beside ctl_regs.
+# Place the core clock and scan pins
+# clk_core and rst_core_n enter at the southwest corner, and the scan pins
+# follow them north.
 set names [list clk_core rst_core_n scan_clk scan_mode scan_en]
 for {set bit 0} {$bit < 16} {incr bit} { lappend names "scan_in\[$bit\]" "scan_out\[$bit\]" }
 set index 0
@@ -209,6 +213,7 @@ foreach name $names {
   incr index
 }
 
+# Centre the control port on the west edge, beside ctl_regs
 set names [list rst_ctl_n ctl_phase]
 foreach bterm [$block getBTerms] {
   if {[string match s_axi_* [$bterm getName]]} { lappend axi_names [$bterm getName] }

@@ -10,7 +10,7 @@ read_sdc constraints/func.sdc
 # minutes on a single net.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
-# Routing layers
+# Set the routing layers
 # M1 carries only cell pins on this kit, so signals route on M2 to M7 and
 # clocks on M4 to M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -23,9 +23,9 @@ buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_clk \
   -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 
-# Place
-# A density of 55% holds every band under the plan's limit. The placer stops
-# at 20% overflow and leaves the rest to legalization. Below about 16% it
+# Place globally
+# A density of 55% keeps every band under its limit. The placer stops at 20%
+# overflow and leaves the rest to legalization, because below about 16% it
 # diverged in two runs of this grid without reverting (HPWL from 537,000 to
 # 965,000 um in 66 iterations, with or without a late timing-driven repair),
 # and clk_core then missed by 310 to 390 ps after placement. The one
@@ -34,11 +34,11 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_clk \
 global_placement -timing_driven -routability_driven -density 0.55 -overflow 0.2 \
   -timing_driven_net_reweight_overflow {64}
 
-# Pull each link's read side next to its macros
-# The read-side registers are clocked by the link's read gate. Global
-# placement spreads them up to 100 um north of the macros, which makes their
-# leaf tree the latest in clk_core, so they are pressed into a band above the
-# macros, keeping their order, and legalized with the rest.
+# Press each link's read side onto its macros
+# Global placement spreads the read-side registers up to 100 um north of the
+# macros, which makes the leaf tree of the link's read gate the latest in
+# clk_core. They are pressed in their order into a band above the macros and
+# legalized with the rest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(20.0 * $dbu)}]
@@ -82,15 +82,15 @@ foreach link {0 1 2 3} {
 
 # Split the tie cells
 # Synthesis shares one tie cell among up to a thousand pins across the die,
-# so each load gets its own beside it. This is done after global placement,
-# which then sees the same netlist as synthesis gave.
+# so each load gets its own beside it. This runs after global placement, so
+# that the placer sees the netlist that synthesis gave.
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
-# Buffer long nets and fix slew as the placed netlist needs
-# The functional constraints hold scan_en and scan_clk at 0, and repair
-# leaves a constant net alone, so the case is lifted here to give scan_en's
-# 12,700 loads a tree and scan_clk's wire to the root multiplexers repeaters.
+# Repair slew and long nets
+# Lift the case analysis on scan_en and scan_clk for this repair, because
+# repair leaves a constant net alone. scan_en's 12,700 loads then get a tree,
+# and scan_clk's wire to the root multiplexers gets repeaters.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_clk}]
 repair_design

@@ -5,7 +5,7 @@ read_db $build/5_place.odb
 source $platform/setRC.tcl
 read_sdc constraints/func.sdc
 
-# Utilization
+# Report utilization
 report_design_area
 report_cell_usage -verbose
 

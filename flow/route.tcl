@@ -42,6 +42,7 @@ read_sdc constraints/func.sdc
 # Keep repair to the cells that synthesis maps to, and SLVT
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
+# Report setup and hold slack per clock
 proc report_slack {stage} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -65,6 +66,7 @@ proc report_slack {stage} {
   report_worst_slack -min -digits 1
 }
 
+# Return the SLVT share of standard cells
 proc slvt_share {} {
   set total 0
   set slvt 0
@@ -77,16 +79,16 @@ proc slvt_share {} {
   return [expr {100.0 * $slvt / $total}]
 }
 
-# Routing layers
+# Set the routing layers
 # M1 carries only cell pins on this kit, so signals route on M2 to M7 and
 # clocks on M4 to M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Layer adjustments
-# With a flat 25% the global route filled M2 and M3 to 80-100% in the logic
-# bands, while M5 and M7 stayed under 20% and 2%. More is held back on the
-# pin-access layers and less on the upper ones, so that long wires move up
-# and the detailed router keeps room to reach the pins.
+# Hold back more on the pin-access layers
+# With a flat 25% the global route filled M2 and M3 to 80 to 100% in the logic
+# bands, while M5 and M7 stayed under 20% and 2%. Less is held back on the
+# upper layers, so that long wires move up and the detailed router keeps room
+# to reach the pins.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
@@ -108,21 +110,21 @@ estimate_parasitics -global_routing
 report_design_area
 report_slack grt
 
-# Repair slew, load and timing on the routed estimate
-# The slew margin covers routed detours and coupling. A 104-load select net
-# rose from under 288 ps on estimates to 340 ps at sign-off in r10, and
-# from within the 15% margin to 395 ps in r11's extraction, so the margin
-# is 30% (a limit of 224 ps on estimates).
+# Repair slew and load on the global route
+# The 30% slew margin (a limit of 224 ps on estimates) covers routed detours
+# and coupling. A 104-load select net rose from under 288 ps on estimates to
+# 340 ps at sign-off in r10, and from within a 15% margin to 395 ps in r11's
+# extraction.
 repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 # Repair timing with margin
-# The setup margin covers detailed routing and extraction: r11 met its
-# 15 ps margin here (+15.9 ps) and read -24.2 ps routed and extracted, a
-# loss of 40 ps. Slew is repaired again after hold, since hold buffers can
-# drive long wires.
+# The 40 ps setup margin covers detailed routing and extraction, because r11
+# met a 15 ps margin here (+15.9 ps) and read -24.2 ps routed and extracted.
+# Slew is repaired again after hold, because hold buffers can drive long
+# wires.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 40 -repair_tns 100
 repair_timing -hold -hold_margin 10
@@ -135,6 +137,7 @@ set messages [utl::teeStringEnd]
 regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow
 check_placement
 
+# Report the repaired design
 estimate_parasitics -global_routing
 report_design_area
 report_slack repaired
@@ -146,7 +149,7 @@ write_db $build/7_2_repair.odb
 puts "route: wrote $build/7_2_repair.odb"
 
 # Stop on overflow
-# Detailed routing does not clear global overflow at this density, it only
+# Detailed routing at this density does not clear global overflow and only
 # spends hours on it.
 if {$overflow > 0} {
   error "route: $overflow overflow after global route, see $build/7_1_grt_congestion.rpt"
@@ -175,7 +178,7 @@ if {![design_is_routed]} {
 }
 
 # Write the routed database
-# The antenna check is left to sign-off. The kit has no antenna rules, and
-# check_antennas still ran for over an hour on this database.
+# The antenna check is left to sign-off, because the kit has no antenna rules
+# and check_antennas still ran for over an hour on this database.
 write_db $build/7_route.odb
 puts "route: wrote $build/7_route.odb"

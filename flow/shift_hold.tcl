@@ -29,11 +29,11 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # Leave scan_en free
-# An ICG whose test enable is held at 1 passes no clock edge in OpenSTA, so
-# with the case analysis of the shift constraints every gated register
-# (clk_ctl and the regional gates) would be untimed here. Sign-off times
-# them. With scan_en free, the gates pass the clock and the scan and data
-# inputs of the flops are both timed.
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+# so under the shift case analysis every gated register (clk_ctl and the
+# regional gates) would be untimed here, while sign-off times them. With
+# scan_en free, the gates pass the clock and both the scan and data inputs of
+# the flops are timed.
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
@@ -73,6 +73,7 @@ for {set x [expr {$far_x - 2 * $dbu}]} {$x > 20 * $dbu} {set x [expr {$x - 40 * 
 }
 puts "shift_hold: $repeaters scan clock repeaters along the south edge"
 
+# Average the clock arrival over up to 200 matching registers
 proc domain_arrival {pattern} {
   set times {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -86,6 +87,7 @@ proc domain_arrival {pattern} {
   return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 }
 
+# Measure the core and link arrivals
 proc domain_arrivals {} {
   set arrivals [dict create core [domain_arrival {^u_allocator\.}]]
   foreach link {0 1 2 3} {
@@ -123,6 +125,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {$inserted == 0} break
 }
 
+# Report shift-mode slack
 proc report_shift {stage} {
   puts [format "%s: shift setup WNS %.1f ps, hold WNS %.1f ps over SS and FF" $stage \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -132,12 +135,12 @@ report_shift shift_hold
 report_checks -path_delay min -format end -group_path_count 10
 
 # Repair hold at both corners
-# In shift mode scan_clk reaches every root, so the crossings between
-# domains and the link outputs become paths of one clock, short by up to
-# 135 ps at SS because the clk_core tree is about 150 ps longer than the
-# link trees. The HB delay cells are freed for this step only: a crossing needs about
-# 150 ps, which would otherwise take a dozen plain buffers. The margin
-# covers the change from placement estimates to extracted wires, which
+# In shift mode scan_clk reaches every root, so the crossings between domains
+# and the link outputs become paths of one clock. They are short by up to
+# 135 ps at SS, because the clk_core tree is about 150 ps longer than the link
+# trees. The HB delay cells are freed for this step only, because a crossing
+# needs about 150 ps, which would otherwise take a dozen plain buffers. The
+# margin covers the change from placement estimates to extracted wires, which
 # moves the two trees apart by up to 20 ps.
 set cells_before [llength [$block getInsts]]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL}
@@ -147,11 +150,11 @@ puts "shift_hold: repair added [expr {[llength [$block getInsts]] - $cells_befor
 
 # Repair slew and capacitance
 # The functional repairs see scan_in held low, so the long wires from the
-# scan_in buffers to the chain heads are repaired here. scan_mode is held in
-# both modes, and repair leaves a constant net alone while sign-off checks
-# its slew all the same, so its case is lifted for this step. The HB delay
-# cells are barred again, so that only plain buffers are used. The margin
-# covers the rise from placement estimates to extracted wires.
+# scan_in buffers to the chain heads are repaired here. The case on scan_mode
+# is lifted for this step, because scan_mode is held in both modes and repair
+# leaves a constant net alone, while sign-off checks its slew all the same.
+# The HB delay cells are barred again so that only plain buffers are used.
+# The margin covers the rise from placement estimates to extracted wires.
 set_dont_use {HB*xp67_ASAP7_75t_L}
 unset_case_analysis [get_ports scan_mode]
 puts [format "shift_hold: %d slew and %d capacitance violations before repair" \
@@ -169,6 +172,7 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 puts "shift_hold: second hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
+# Legalize and report
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -181,12 +181,14 @@ foreach domain [lsort [dict keys $domains]] {
 
 # Free the scan outputs from their tie
 # Synthesis ties every scan_out port to one TIELO net. It is renamed so that
-# each port can take a net of its own name, and removed once nothing is left on it.
+# each port can take a net of its own name, and it is removed once no port is
+# left on it.
 set tie_net [[$block findBTerm "scan_out\[0\]"] getNet]
 $tie_net rename scan_out_tie
 
-# Port buffers
-# Each port gets a buffer in the core beside its pin, like the other ports.
+# Place the port cells beside their pins
+# Each scan port gets a buffer in the core beside its pin, like the other
+# ports.
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
@@ -200,7 +202,7 @@ proc place_at_pin {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
-# Stitch
+# Stitch and list the chains
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_mode [[$block findBTerm scan_mode] getNet]
 set chain_file [open $build/scan_chains.txt w]
@@ -240,7 +242,7 @@ foreach item $chains {
 
   # Gate the last flop onto scan_out
   # The chain's end is ANDed with scan_mode, so that scan_out stays low in
-  # functional mode as it was before stitching and needs no functional constraint.
+  # functional mode as before stitching and needs no functional constraint.
   set gate [odb::dbInst_create $block $gate_master scan_out${chain}_gate]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_mode

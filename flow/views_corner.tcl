@@ -23,7 +23,7 @@ foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_nldm_*.lib*]] {
 }
 puts "views: $corner corner, [dict size $families] Liberty files"
 
-# The macro has a typical view only, used at every corner.
+# Read the macro's typical view, its only one, at every corner
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 read_db $database
