@@ -18,15 +18,15 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
   check-floorplan-selftest clean-flow FORCE
 all: place
 
-# Content stamps
+# Hash the inputs of each stage
 # A stamp is rewritten only when the hashes of its inputs change, so a stage
-# reruns on a change of content and never on a newer date alone.
+# reruns on a change of content and not on a newer date alone.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D) $(LOGS) $(RESULTS)
 	@{ sha256sum $(INPUTS_$*); echo "$(SETTINGS_$*)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
-# Synthesis
+# Synthesize through ORFS
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
 # extend it. DFFHQx4 has no scan twin, RVT is read only for the port drivers,
 # and SLVT is left to the clock tree and timing repair.
@@ -51,8 +51,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ cells$$" $(RESULTS)/1_synth_stat.txt || true
 
-# Own stages
-# Each stage reads the database of the one before and writes its own.
+# Run the stages up to placement
 STAGE_COMMON := flow/setup.tcl
 
 INPUTS_floorplan := $(RESULTS)/1_synth.odb flow/floorplan.tcl $(STAGE_COMMON)
@@ -79,14 +78,13 @@ place: $(RESULTS)/5_place.odb
 $(RESULTS)/5_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
-# Congestion estimate by a trial global route
+# Estimate congestion by a trial global route
 report-place: $(RESULTS)/5_place.odb
 	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(LOGS)/5_place_report.log
 
-# CI flow
-# Synthesis through global placement, then the constraint, macro and supply
-# checks on the placed database. ci-checks reads that database without a
-# rebuild, so that CI can run it beside the other checks of the placed design.
+# Run the CI flow and checks
+# ci-checks reads the placed database without a rebuild, so that CI can run it
+# beside the other checks of the placed design.
 .PHONY: ci-checks
 ci-flow: $(RESULTS)/5_place.odb
 	$(MAKE) --no-print-directory ci-checks
@@ -94,12 +92,11 @@ ci-flow: $(RESULTS)/5_place.odb
 ci-checks:
 	openroad -no_init -exit -threads 2 flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
 
-# Floorplan and scan check
+# Check the floorplan and scan chains
 check-floorplan: $(RESULTS)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must reject a database with one macro turned, and one with
-# 10,000 extra cells.
+# Self-test the check on a turned macro and a crowded core
 check-floorplan-selftest: $(RESULTS)/5_place.odb
 	@mkdir -p $(SELFTEST)
 	$(OPENROAD) tests/cases/turn_macro.tcl 2>&1 | tee $(SELFTEST)/turn_macro.log
@@ -122,12 +119,12 @@ check-floorplan-selftest: $(RESULTS)/5_place.odb
 clean-flow:
 	rm -rf $(BUILD) $(SELFTEST)
 
-# Project tests
+# Run the project tests
 .PHONY: test
 test:
 	scripts/test.sh
 
-# Stage fragments
-# flow/config.mk is the ORFS design configuration, not a fragment.
+# Include the stage fragments
+# flow/config.mk is left out, because it is the ORFS design configuration.
 include $(filter-out flow/config.mk,$(wildcard flow/*.mk))
 include model/model.mk

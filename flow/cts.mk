@@ -1,12 +1,12 @@
 # Clock tree
-# The stage reads the scan-stitched placement.
 
+# Start from the scan-stitched placement
 CTS_INPUT ?= $(RESULTS)/5_stitch.odb
 CTS_OPENROAD := openroad -no_init -exit -threads 6
 
 .PHONY: cts trunk-report trunk-report-ss trunk-report-ff trunk-report-selftest
 
-# Clock tree, then the scan clock and shift-mode hold on the built tree
+# Build the clock tree, then the scan clock and shift-mode hold on it
 INPUTS_tree := $(CTS_INPUT) flow/cts.tcl constraints/func.sdc
 SETTINGS_tree := $(CTS_INPUT)
 $(STAMPS)/tree.hash: $(INPUTS_tree)
@@ -19,7 +19,7 @@ cts: $(RESULTS)/6_cts.odb
 $(RESULTS)/6_cts.odb: $(STAMPS)/cts.hash
 	$(CTS_OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/6_shift_hold.log
 
-# Trunk report
+# Report the trunk at SS and FF
 # TRUNK_DB may name a later database, and TRUNK_SPEF its extracted
 # parasitics. Both corners are reported even when the first one fails.
 TRUNK_DB ?= $(RESULTS)/6_cts.odb
@@ -36,7 +36,7 @@ trunk-report: $(TRUNK_DB)
 	done; \
 	exit $$status
 
-# The report must reject a tree whose vault gate 3 is moved away from its loads.
+# Self-test the report on a vault gate moved away from its loads
 trunk-report-selftest: $(RESULTS)/6_cts.odb
 	@mkdir -p $(SELFTEST)
 	$(CTS_OPENROAD) tests/cases/move_gate.tcl 2>&1 | tee $(SELFTEST)/move_gate.log

@@ -5,16 +5,16 @@ PLATFORM_HOME := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: route eco finish gds route-pictures
 
-# Global and detailed routing
+# Route globally and in detail
 INPUTS_route := $(RESULTS)/6_cts.odb flow/route.tcl constraints/func.sdc
 $(STAMPS)/route.hash: $(INPUTS_route)
 route: $(RESULTS)/7_route.odb
 $(RESULTS)/7_route.odb: $(STAMPS)/route.hash
 	$(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
-# Timing ECO on the routed database
-# The routed wires are extracted in one session and repaired in the next.
-# A functional round is followed by a shift-mode hold round on its result.
+# Repair timing on the routed database
+# Each round extracts in one session and repairs in the next. The shift-mode
+# hold round works on the result of the functional round.
 INPUTS_eco := $(RESULTS)/7_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/eco.hash: $(INPUTS_eco)
 eco: $(RESULTS)/7_eco.odb
@@ -25,7 +25,7 @@ $(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash
 	ECO_STEP=critical ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_critical.log
 	ECO_STEP=repair ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_shift.log
 
-# Supplies, DEF, netlist and parasitics
+# Write the final database, netlist and parasitics
 INPUTS_finish := $(RESULTS)/7_eco.odb flow/finish.tcl constraints/func.sdc
 $(STAMPS)/finish.hash: $(INPUTS_finish)
 finish: $(RESULTS)/8_final.odb $(RESULTS)/8_final.gds
@@ -52,7 +52,7 @@ $(RESULTS)/8_final.gds: $(RESULTS)/8_final.def
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/8_gds.log
 	@if grep -q "ERROR" $(LOGS)/8_gds.log; then echo "gds: errors in the merge"; rm -f $@; exit 1; fi
 
-# Pictures of the congestion and of the routed layout
+# Draw the congestion and the routed layout
 route-pictures: $(RESULTS)/7_route.odb $(RESULTS)/8_final.gds
 	CONGESTION_DB=$(RESULTS)/7_1_grt.odb QT_QPA_PLATFORM=offscreen $(ROUTE_OPENROAD) \
 	  scripts/layout_picture_congestion.tcl 2>&1 | tee $(LOGS)/7_congestion_picture.log

@@ -19,7 +19,7 @@ scan-shift: $(SCAN_DB) $(RESULTS)/scan_chains.txt
 	scripts/scan_shift.sh $(SCAN_DB) $(RESULTS)/scan_chains.txt $(SCAN_BUILD)/shift \
 	  2>&1 | tee $(LOGS)/scan_shift.log
 
-# The simulation must reject a netlist with chain 5 cut in the middle.
+# Self-test the simulation on chain 5 cut in the middle
 scan-shift-selftest: $(RESULTS)/5_stitch.odb $(RESULTS)/scan_chains.txt
 	@mkdir -p $(SCAN_BUILD)/selftest
 	$(OPENROAD) tests/cases/cut_chain.tcl 2>&1 | tee $(SCAN_BUILD)/selftest/cut_chain.log

@@ -30,7 +30,7 @@ signoff: signoff-build
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off command
+# Run the sign-off command
 # Only SIGNOFF PASS counts, so an OPEN verdict with pending rows fails here.
 signoff-item-signoff:
 	signoff run signoff/reedmace_xbar.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/command \
@@ -45,20 +45,19 @@ signoff-item-trunk-report-ss: trunk-report-ss
 signoff-item-trunk-report-ff: trunk-report-ff
 signoff-item-scan-shift: scan-shift
 
-# Supply feed points for the drop analysis
-# The points lie on the final M9 straps. The generated table is committed, so
-# that sign-off reads it without a build.
+# Write the supply feed points for the drop analysis
+# The table is committed, so that sign-off reads it without a build.
 power-sources: $(RESULTS)/8_final.odb scripts/power_sources.tcl
 	$(CHECKS_OPENROAD) scripts/power_sources.tcl
 
-# Four-state reset check
+# Run the four-state reset check
 xcheck:
 	scripts/xcheck.sh
 
 xcheck-selftest:
 	tests/cases/xcheck_no_reset.sh
 
-# SLVT share
+# Check the SLVT share
 check-slvt: $(FINAL_DB)
 	SLVT_DB=$(FINAL_DB) $(CHECKS_OPENROAD) scripts/check_slvt.tcl
 

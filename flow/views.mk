@@ -14,7 +14,7 @@ views: $(VIEW_FILES)
 	@echo "views: written under $(VIEWS)"
 	@ls -l $(VIEW_FILES)
 
-# Layout
+# Copy the layout and write the abstract and netlist
 $(VIEWS)/reedmace_xbar.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -23,7 +23,7 @@ $(VIEWS)/reedmace_xbar.lef $(VIEWS)/reedmace_xbar.v &: $(FINAL_DB) flow/views.tc
 	@mkdir -p $(VIEWS)/work
 	$(VIEW_ENV) $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/work/views.log
 
-# Timing and parasitics
+# Write the timing models and parasitics
 # Each corner is written in a session of its own, because with several
 # corners loaded every timing model gets the slow clock-to-output.
 $(VIEWS)/reedmace_xbar_ss.lib $(VIEWS)/reedmace_xbar.SS.spef &: $(FINAL_DB) flow/views_corner.tcl constraints/func.sdc
@@ -38,17 +38,16 @@ $(VIEWS)/reedmace_xbar_ff.lib $(VIEWS)/reedmace_xbar.FF.spef &: $(FINAL_DB) flow
 	@mkdir -p $(VIEWS)/work
 	VIEW_CORNER=FF $(VIEW_ENV) $(VIEWS_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(VIEWS)/work/views_ff.log
 
-# Constraints of both modes
+# Write the constraints of both modes
 $(VIEWS)/reedmace_xbar.%.sdc: constraints/%.sdc $(VIEWS)/reedmace_xbar.SS.spef flow/views_sdc.tcl
 	VIEW_MODE=$* $(VIEW_ENV) $(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/work/views_$*.log
 
-# View check
-# Each corner is timed on the final database in a session of its own.
+# Compare the views with the final database
 compare-views: $(VIEW_FILES)
 	scripts/compare_views.sh $(VIEWS) $(FINAL_DB) 2>&1 | tee $(VIEWS)/work/compare_views.log
 
-# The check must reject a LEF with one pin removed. The other views are
-# linked, and only the SS corner is timed.
+# Self-test the comparison on a LEF with one pin removed
+# The other views are linked, and only the SS corner is timed.
 VIEWS_SELFTEST := build/checks/views-selftest
 compare-views-selftest: $(VIEW_FILES)
 	@mkdir -p $(VIEWS_SELFTEST)
