@@ -30,7 +30,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 set_case_analysis 0 [get_ports scan_in*]
 
-# Interface ports
+# Collect the interface ports
 set link_in {}
 set link_out {}
 foreach link {0 1 2 3} {
@@ -52,7 +52,8 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The VOQ macros have a typical view only, so they take twice the derate.
+# Double the derate on the VOQ macros
+# They have a typical view only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
@@ -90,19 +91,20 @@ set_output_delay {*}$outside -min 0 $axi_out
 # Each reset is asserted at once and released through a two-flop synchronizer
 # on its own clock. Its pin is bounded at one period of that clock, and hold
 # is not checked because the synchronizer absorbs the release.
+
+# Bound rst_core_n at one clk_core period
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# rst_ctl_n is released on clk_ctl, so it is bounded at one clk_ctl period.
+# Bound rst_ctl_n at one clk_ctl period
 set_input_delay -clock clk_ctl 0 [get_ports rst_ctl_n]
 set_max_delay -ignore_clock_latency 2222 -from [get_ports rst_ctl_n]
 set_false_path -hold -from [get_ports rst_ctl_n]
 
-# Each link reset is released on its own link clock.
+# Bound each link reset at one link period
 foreach link {0 1 2 3} {
   set_input_delay -clock clk_lnk$link 0 [get_ports rst_lnk${link}_n]
-  # Bounded at one link period, with no hold check across the synchronizer
   set_max_delay -ignore_clock_latency 1280 -from [get_ports rst_lnk${link}_n]
   set_false_path -hold -from [get_ports rst_lnk${link}_n]
 }

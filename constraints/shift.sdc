@@ -29,7 +29,8 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The VOQ macros have a typical view only, so they take twice the derate.
+# Double the derate on the VOQ macros
+# They have a typical view only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
