@@ -25,14 +25,14 @@ proc box_area {box} {
   return [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
 }
 
-# Floorplan targets
+# Set the floorplan targets
 set target_utilization 46.0
 set utilization_tolerance 4.0
 set band_limit 55.0
 set halo_min 1.0
 set top_signal_layer M7
 
-# Sort the instances
+# Sum the cell and macro area
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set macros {}
@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization
+# Check utilization and aspect ratio
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "check: core %.1f x %.1f um, utilization %.1f%% (cells %.0f um2, macros %.0f um2)" \
   [microns [$core dx]] [microns [$core dy]] $utilization $cell_area $macro_area]
@@ -63,7 +63,7 @@ if {abs($aspect - 2.0) > 0.02} {
   fail [format "core aspect ratio %.3f is not 2:1" $aspect]
 }
 
-# Macro orientation and pairing
+# Check macro orientation and pairing
 # Each link has its four macros upright in one row, macro 2b mirrored west of
 # macro 2b+1 so that both pin edges face the channel between them.
 set row_bottom ""
@@ -100,7 +100,7 @@ dict for {link members} $links {
 }
 puts "check: [llength $macros] macros in [dict size $links] links checked for orientation"
 
-# Halos
+# Check the halos
 foreach inst $macros {
   set halo [$inst getHalo]
   if {$halo eq "NULL"} {
@@ -114,7 +114,7 @@ foreach inst $macros {
   }
 }
 
-# Rows must stay clear of every macro and its halo
+# Check that no row reaches into a halo
 set keep [expr {round($halo_min * $dbu)}]
 foreach inst $macros {
   set macro [$inst getBBox]
@@ -131,7 +131,7 @@ foreach inst $macros {
   }
 }
 
-# Channel blockages
+# Check the channel blockages
 set soft {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { lappend soft [$blockage getBBox] }
@@ -154,8 +154,9 @@ dict for {link members} $links {
 }
 puts "check: halos, rows and [llength $soft] channel blockages checked"
 
-# Band utilization
-# The bands are taken from the macro row: south of it, the row itself and north of it.
+# Check the band utilization
+# The macro row splits the core into a south band, the row itself and a north
+# band.
 set bands [list \
   south [$core yMin] $row_bottom \
   macro $row_bottom $row_top \
@@ -180,7 +181,7 @@ foreach {band low high} $bands {
   }
 }
 
-# Pin sides and order
+# Find the side and layer of every pin
 set die [$block getDieArea]
 set pins {}
 foreach bterm [$block getBTerms] {
@@ -223,7 +224,7 @@ foreach bterm [$block getBTerms] {
   dict set pins $name [list $x $y $layer]
 }
 
-# Links run west to east, each under its own macros, with its clock beside the port
+# Check link order, span and clock pins
 foreach link {0 1 2 3} {
   set span [lsort -real -index 0 [dict get $link_pins $link]]
   set low [lindex $span 0 0]
@@ -242,7 +243,7 @@ foreach link {0 1 2 3} {
   }
 }
 
-# Vaults run west to east
+# Check vault order
 for {set vault 1} {$vault < 16} {incr vault} {
   set previous [lsort -real [dict get $vault_pins [expr {$vault - 1}]]]
   set current [lsort -real [dict get $vault_pins $vault]]
@@ -251,14 +252,14 @@ for {set vault 1} {$vault < 16} {incr vault} {
   }
 }
 
-# clk_core enters at the southwest corner
+# Check the clk_core corner
 set corner_distance [microns [lindex [dict get $pins clk_core] 1]]
 if {$corner_distance > 10.0} {
   fail [format "clk_core is %.1f um from the southwest corner" $corner_distance]
 }
 puts "check: [dict size $pins] pins checked for side and order"
 
-# Routing layers
+# Check the routing layers
 set top [$block getMaxRoutingLayer]
 if {$top eq "" || $top == 0} {
   fail "the database holds no routing layer setting"
@@ -277,14 +278,14 @@ dict for {name pin} $pins {
   }
 }
 
-# Scan chains
+# Count the scan flops
 set chain_limit 1200
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 
-# Clock root of a flop, through buffers, gates and the root multiplexers
+# Trace a clock net to its root through buffers, gates and multiplexers
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -372,6 +373,7 @@ dict for {chain trace} $chains {
   incr chained [llength [lindex $trace 0]]
 }
 
+# Check each chain's end, length and clock domain
 if {$scan_flops == 0} {
   fail "the design has no scan flops"
 } elseif {$chained == 0} {

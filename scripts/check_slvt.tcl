@@ -59,6 +59,7 @@ foreach {name number} [lrange $ranked 0 19] {
   puts [format "slvt:    %-28s %6d" $name $number]
 }
 
+# Check the share against the limit
 set share [expr {100.0 * $count(SL) / $total}]
 puts [format "slvt: %d of %d standard cells are SLVT, %.1f%% against the limit of %.0f%%" \
   $count(SL) $total $share $limit_percent]

@@ -16,14 +16,15 @@ corners=${COMPARE_CORNERS:-SS TT FF}
 python=${PYTHON_EXE:-python3}
 design=reedmace_xbar
 
-# A Liberty value may differ from the database by 5 ps. The clock-to-output
-# tables are rebuilt from the output driver's own table at lumped loads, while
-# the database drives the routed net through its SPEF, and the load of the
-# functional constraints falls between two table points. A view of the wrong
-# corner or of another clock tree is off by tens of picoseconds.
+# Allow 5 ps between a Liberty value and the database
+# The clock-to-output tables are rebuilt from the output driver's own table at
+# lumped loads, while the database drives the routed net through its SPEF,
+# and the load of the functional constraints falls between two table points.
+# A view of the wrong corner or of another clock tree is off by tens of
+# picoseconds.
 tolerance=5
 
-# Ports of each interface
+# Pick ports of each interface
 ports=${COMPARE_PORTS:-"lnk3_flit[127] lnk0_credit[3] vault15_flit[127] vault0_credit \
 s_axi_wdata[0] s_axi_rdata[0] ctl_phase"}
 

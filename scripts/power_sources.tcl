@@ -16,7 +16,7 @@ read_db $input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Parent grid
+# Set the parent grid pitch
 # The parent's supply straps cross the block's M9 straps at a 43.2 um pitch,
 # and each crossing is a feed point. Its rows are centred on the core, so
 # that neither edge is more than half a pitch from a point.

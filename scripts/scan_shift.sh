@@ -54,8 +54,8 @@ EOF
 done > "$work/clock_gates.v"
 
 # Build the simulation
-# The C++ is compiled without optimization, which halves the build and
-# costs nothing in a run of a few thousand cycles.
+# The C++ is compiled without optimization, because that halves the build
+# and costs nothing in a run of a few thousand cycles.
 echo "scan_shift: building with Verilator on $threads threads"
 start=$SECONDS
 if ! verilator --binary --timing -j "$threads" --top-module scan_shift_tb \

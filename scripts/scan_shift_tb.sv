@@ -19,7 +19,7 @@ module scan_shift_tb;
   int                listed_length [CHAINS];
   string             listed_domain [CHAINS];
 
-  // Functional clocks low, resets released, shift mode held
+  // Hold shift mode with the functional clocks low and resets released
   reedmace_xbar dut (
     .clk_core   (1'b0),
     .rst_core_n (1'b1),
@@ -110,7 +110,7 @@ module scan_shift_tb;
       string found_polarity;
       string expected_polarity;
 
-      // An unused port stays tied low
+      // Check that an unused port stays low
       if (listed_length[chain] == 0) begin
         bit quiet;
         quiet = 1'b1;
@@ -144,7 +144,7 @@ module scan_shift_tb;
         end
       end
 
-      // Every SDFH output is QN, so a chain inverts once per flop
+      // Expect one inversion per flop, because every SDFH output is QN
       expected_inverted = listed_length[chain] % 2;
       found_polarity = found_inverted ? "inverted" : "true";
       expected_polarity = expected_inverted ? "inverted" : "true";
@@ -163,6 +163,7 @@ module scan_shift_tb;
       end
     end
 
+    // Give the verdict
     if (failures > 0) begin
       $display("scan_shift: FAIL %0d of %0d chains", failures, CHAINS);
       $fatal(1);

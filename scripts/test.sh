@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 
+# Add a log's summary line to the totals
 tally() {
   local summary
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -1)

@@ -126,7 +126,7 @@ if {![info exists ctl_gate]} {
   exit 1
 }
 
-# Arrival at the regional gates
+# Report arrival at the regional gates
 puts "\ntrunk: arrival at the regional gates, late, ps"
 set gate_times {}
 foreach label [lsort [dict keys $gates]] {
@@ -140,7 +140,7 @@ if {[llength $gate_times]} {
   verdict [expr {$spread <= 30.0}] [format "gate arrival spread %.1f ps, limit 30 ps" $spread]
 }
 
-# Arrival at the leaves
+# Report arrival at the leaves
 puts "\ntrunk: arrival at the leaves, late, ps"
 puts [format "trunk:   %-8s %6s %7s %7s %7s" group sinks min max mean]
 set domains [dict create clk_core {} clk_ctl {} clk_lnk0 {} clk_lnk1 {} clk_lnk2 {} clk_lnk3 {}]
@@ -172,7 +172,7 @@ foreach link {0 1 2 3} {
   group_line link$link $pins
 }
 
-# Insertion and skew per clock
+# Check insertion and skew per clock
 puts "\ntrunk: insertion and skew per clock, late, ps"
 foreach clock {clk_core clk_ctl clk_lnk0 clk_lnk1 clk_lnk2 clk_lnk3} {
   set pins [dict get $domains $clock]
@@ -184,13 +184,13 @@ foreach clock {clk_core clk_ctl clk_lnk0 clk_lnk1 clk_lnk2 clk_lnk3} {
   verdict [expr {$skew <= 80.0}] [format "%s skew %.1f ps, limit 80 ps" $clock $skew]
 }
 
-# Share of clk_core flops behind the regional gates
+# Check the share of gated clk_core flops
 set total [expr {$gated_flops + $ungated_flops}]
 set share [expr {$total ? 100.0 * $gated_flops / $total : 0.0}]
 verdict [expr {$share >= 60.0}] [format "%d of %d clk_core flops gated (%.1f%%), limit 60%%" \
   $gated_flops $total $share]
 
-# Enable setup against each gate's own clock
+# Check enable setup against each gate's own clock
 puts ""
 foreach label [lsort [dict keys $gates]] {
   set inst [dict get $gates $label]

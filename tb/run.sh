@@ -14,9 +14,11 @@ else
   rtl=$(ls rtl/*.sv)
 fi
 
+# List the runs
 runs=(workload latency mixed hot_vault starve bad_packets registers reset_core reset_link reset_ctl hash_reset "random +seed=7")
 
-# Directed runs where requests meet, last in the sign-off bench list
+# List the directed runs where requests meet
+# They come last in the sign-off bench list.
 directed=(two_links_one_vault credit_with_match write_in_traffic link_reset_in_traffic core_reset_in_traffic ctl_reset_in_traffic)
 if [ "${1:-}" = directed ]; then
   runs=("${directed[@]}")
@@ -26,6 +28,7 @@ elif [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
+# Build the testbench
 echo "building the bench into $build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module reedmace_xbar_tb -Itb -Mdir "$build/obj" -o reedmace_xbar_tb \
@@ -38,6 +41,7 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
+# Run each test and print its verdict
 passed=0
 failed=0
 for run in "${runs[@]}"; do
