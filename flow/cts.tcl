@@ -8,9 +8,9 @@ if {[info exists ::env(FLOW_BUILD)]} {
 
 # Read the SS and FF views
 # Setup is repaired at SS and hold at FF, so the stage loads both corners
-# instead of the SS views of setup.tcl. The kit has two SIMPLE RVT FF views,
-# and only the older one has the arcs of the SS view, so the first view of
-# each family is read.
+# instead of the SS views of setup.tcl. The kit links its FF view of the
+# SIMPLE RVT cells under two file names, so the first view of each family is
+# read.
 suppress_message STA 1212
 define_corners ss ff
 foreach corner {ss ff} {

@@ -6,7 +6,7 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 width = int(globals().get("width", "800"))
 
-# Signal metals from M2 to M7, and the via layers between them
+# Show M2 to M7, the cell boundaries and the die area
 shown = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (100, 0), (235, 0)}
 
 view = pya.LayoutView()

@@ -18,8 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Set the parent grid pitch
 # The parent's supply straps cross the block's M9 straps at a 43.2 um pitch,
-# and each crossing is a feed point. Its rows are centred on the core, so
-# that neither edge is more than half a pitch from a point.
+# and each crossing is a feed point. The rows are spread evenly over the core
+# at the pitch or a little more (44.0 um on this core), half a step from each
+# edge.
 set parent_pitch 43.2
 set core [$block getCoreArea]
 set core_y0 [expr {[$core yMin] / double($dbu)}]

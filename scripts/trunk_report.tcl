@@ -11,8 +11,8 @@ if {[info exists ::env(TRUNK_DB)]} {
 puts "trunk: reading $database at $corner"
 
 # Read the corner's views
-# The kit has two SIMPLE RVT FF views, and only the older one has the arcs of
-# the SS view, so the first view of each family is read.
+# The kit links its FF view of the SIMPLE RVT cells under two file names, so
+# the first view of each family is read.
 set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 set families {}
