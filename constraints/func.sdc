@@ -95,11 +95,13 @@ set_output_delay {*}$outside -min 0 $axi_out
 # Bound rst_core_n at one clk_core period
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_core_n]
+# Skip hold on the release, which the synchronizer absorbs
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Bound rst_ctl_n at one clk_ctl period
 set_input_delay -clock clk_ctl 0 [get_ports rst_ctl_n]
 set_max_delay -ignore_clock_latency 2222 -from [get_ports rst_ctl_n]
+# Skip hold on the release, which the synchronizer absorbs
 set_false_path -hold -from [get_ports rst_ctl_n]
 
 # Bound each link reset at one link period

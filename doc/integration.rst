@@ -9,9 +9,11 @@ makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
 ``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
 interface*.
 
-The block is not signed off. The last sign-off run, on the final database of run r10,
-ended SIGNOFF OPEN with functional setup, shift-mode hold, slew and static drop open.
-Figures in this guide come from run r10 unless another run is named.
+The block is not signed off. The last sign-off run, on the final database of run r12,
+passed timing in both modes, slew and load, static drop, DRC and LVS, and failed on the
+slew of seven clock pins of one ``clk_ctl`` leaf and on the placement of two written
+reasons in the constraints. Figures in this guide come from run r12 unless another run
+is named.
 
 
 Pins
@@ -213,10 +215,9 @@ your rows.
 Sign-off takes the feed points as ideal sources, and the block's static drop is
 therefore counted from its M9 straps. The drops of the two levels add. Leave the block
 2% of the supply on each rail (14 mV at the typical 0.7 V), and keep the drop of your
-grid up to those straps within the chip budget less that share. In run r10 the block
-measured 3.04% on VDD (21.3 mV) and 3.38% on VSS (23.7 mV), at 145.9 mW, which is more
-than its share. The grid of the next run has denser M7 straps, and its drop is not
-recorded yet. Until the block is within 2%, plan your grid with the figures of run r10.
+grid up to those straps within the chip budget less that share. In run r12 the block
+measured 1.51% on VDD (10.5 mV) and 1.76% on VSS (12.3 mV) at 146.3 mW, within its
+share.
 
 
 Hand-off views
@@ -285,9 +286,8 @@ budgets of the interface (510 ps on the links, 610 ps on the vaults, 1,000 ps on
 AXI4-Lite and 500 ps on ``ctl_phase``) and with a minimum external delay of 0 on every
 data port, both counted from the mean clock arrival at its port registers. Keep your
 setup paths within those budgets, and keep your hold paths above 0 with a margin at your
-level, because the hold margin inside the block is small. In run r10 the block's worst
-functional hold was +6.6 ps at FF, and functional setup missed by 3.6 ps at SS on one
-endpoint inside the block. The views of the next run replace those of run r10.
+level, because the hold margin inside the block is small. In the r12 sign-off run the
+block's worst hold was +5.4 ps at FF and its worst setup +21.0 ps at SS.
 
 
 Estimates
@@ -302,13 +302,13 @@ derate in both modes, and the figures below, which include the macros, are estim
 
    * - figure
      - reason
-   * - functional setup and hold slack of the block (run r10)
+   * - setup and hold slack of the block (run r12)
      - They include the macros' read and write paths on the typical view.
-   * - clock arrivals at SS and FF (run r10), and with them the clock arcs of the
+   * - clock arrivals at SS and FF (run r12), and with them the clock arcs of the
        Liberty views
      - The link and read-side trees drive the macros' clock pins, whose load comes
        from the typical view.
-   * - power (145.9 mW) and static drop (run r10)
+   * - power (146.3 mW) and static drop (run r12)
      - Each macro is counted at 2.5 mW, not from its view.
 
 No data arc of a Liberty view passes through a macro, because every port is registered
@@ -323,19 +323,14 @@ Open items
    :widths: 26 40 34
 
    * - item
-     - run r10
+     - run r12
      - what it means for you
-   * - functional setup
-     - -3.6 ps at SS on one endpoint inside the block
-     - no change at the ports
-   * - shift-mode hold
-     - -121.9 ps at SS on 54 endpoints, and removal from ``rst_ctl_n`` by 50.9 ps
-     - shift at 100 MHz is not yet clean
-   * - slew and the ``scan_clk`` port buffer
-     - 89 pins over the limit at SS, and no port buffer on ``scan_clk``
-     - your ``scan_clk`` driver sees the wire to the root multiplexers directly
-   * - static drop
-     - 3.04% on VDD and 3.38% on VSS
-     - more than the 2% share
+   * - clock slew
+     - 67.9 ps at TT on 7 clock pins of the ``clk_ctl`` synchronizers of the link
+       error flags, against 60 ps
+     - no change at the ports or in the views
+   * - written reasons of two hold false paths
+     - placed two lines above the commands; moved directly above them since
+     - none
 
-The figures of the next run for these items are not recorded yet.
+The sign-off run that confirms both items is not recorded yet.

@@ -160,3 +160,59 @@ The final database has 18,513 um\ :sup:`2` of cells (53%) and 992 SLVT cells of 
 
 The trunk report in ``make signoff`` read the clock-tree database by default. It now reads
 the final database and its SPEF.
+
+Sign-off run
+------------
+
+``signoff run signoff/reedmace_xbar.toml -j 8 --record`` on the final database took
+38 minutes and ended::
+
+   FAIL  clocks       23 of 25 items passed, 1768 s
+           fail slew/func/TT: 67.882 ps (at most 60), u_ctl_regs.u_link_error_sync.meta[10]$_DFF_P_/CLK; 7 of 14048 pins over
+           fail slew/shift/TT: 67.882 ps (at most 60), u_ctl_regs.u_link_error_sync.meta[10]$_DFF_P_/CLK; 7 of 14048 pins over
+   FAIL  exceptions   2 of 3 items passed, 1768 s
+           fail reasons: 2 of 23 exceptions have no reason (a comment of three words or more right above or after it, or -comment): set_false_path at constraints/func.sdc:95, set_false_path at constraints/func.sdc:100
+   SIGNOFF FAIL reedmace_xbar (not signed off): 26 passed; failed: clocks, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r10 sign-off
+     - r12 sign-off
+   * - slack
+     - open: setup -3.6 ps, shift-mode hold -121.9 ps, removal -50.9 ps
+     - passes: setup +21.0 ps at SS, hold +5.4 ps at FF
+   * - electrical
+     - open: 89 slew pins, no ``scan_clk`` port buffer
+     - passes
+   * - ir
+     - open: 3.04% VDD, 3.38% VSS
+     - passes: 1.51% VDD, 1.76% VSS at 146.3 mW
+   * - clocks
+     - passes
+     - fails: 7 clock pins at 67.9 ps at TT
+   * - exceptions
+     - passes
+     - fails: two reasons not directly above their commands
+
+The three r10 items were taken out of ``signoff/pending`` before this run, since the
+command fails a pending row under which nothing fails. An earlier start of this run, with
+the six directed interface cases added to the sign-off bench, failed its design check
+(``bench/runs: 18 runs (at most 12)``) and was stopped; the cases run in ``make test``.
+
+The clock slew sits on one ``clk_ctl`` leaf: ``clkbuf_3_3__f_clk_ctl`` (BUFx12f) drives
+``clknet_3_3__leaf_clk_ctl``, whose ten synchronizer flops of ``u_link_error_sync`` lie
+over 76 x 37 um because each sits near its link. The tree builder clustered them as one
+leaf. The fix, a smaller sink cluster diameter for ``clk_ctl`` or a buffer on the far
+loads in the ECO stage, has not run.
+
+The two false paths (hold from ``rst_core_n`` and ``rst_ctl_n``) carried their reason in
+the comment of their group, two lines above. Each now has it directly above. The
+constraints changed only in comments, so the r12 database is unchanged.
+
+Not run
+-------
+
+``make signoff`` on a clean checkout, and a full sign-off run after the two fixes. The
+release run was not made.

@@ -145,10 +145,11 @@ produce the figure.
    * - r12
      - f54678f
      - the r11 flow rebuilt from synthesis with setup and slew margins of 40 ps and 30%
-       at global route, detailed route, ECO stage
-     - +42.0 after global-route repair, +21.9 routed (project extraction)
-     - 0 routed (project extraction)
-     - +5.7 (FF, routed)
+       at global route, detailed route, ECO stage, final database, views and a sign-off
+       run (SIGNOFF FAIL on clock slew and two constraint reasons)
+     - +42.0 after global-route repair, +21.0 in sign-off
+     - 0 in sign-off
+     - +5.4 (FF, sign-off)
      - 0
      - 0 router violations
      - 18,507

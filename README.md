@@ -48,33 +48,36 @@ change, and every later commit changes only the flow, the checks and the documen
 | setup and hold after global route and repair | no negative slack | worst setup +42.0 ps at SS (40 ps margin), hold +10.6 ps at FF, overflow 0, 961,915 um of wire | f54678f, r12 |
 | detailed route | no marker | 0 violations (1 h 56 min at 14 threads, 39.4 GB peak); the ECO stage rerouted 106 nets with 0 violations | f54678f, r12 |
 | setup and hold, routed and extracted (own extraction) | no negative slack | functional setup +21.9 ps at SS, hold +5.7 ps at FF, 0 slew violations; shift-mode hold -8.4 ps, repaired by the ECO stage with 53 hold buffers (r11: setup -24.2 ps, 96 slew pins) | f54678f, r12 |
-| setup and hold in sign-off, every mode and corner | no negative slack | r10: functional setup **-3.6 ps at SS on one endpoint**; **shift-mode hold -121.9 ps at SS** (54 endpoints) and removal from `rst_ctl_n` -50.9 ps, missed | r10, sign-off run |
-| slew, capacitance and port buffers in sign-off | Liberty's limits | r10: **slew over the limit on 89 pins at SS**, **no port buffer on `scan_clk`**; every group traced and a repair placed at its cause in r11 (0 slew violations after the shift stage and after the global-route repair on estimates) | r10, sign-off run; r11 |
-| static IR drop | 2% per rail | r10: **3.04% on VDD and 3.38% on VSS, missed**; the r11 grid rebuilt under the r10 routing read 1.53% on VDD and 1.78% on VSS (`signoff run --only ir`) | r10, sign-off run; 7541c0e, trial |
-| DRC and LVS | no error beyond a stock block's | both pass on r10 | r10, sign-off run |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes | all written from the r10 final database; `make compare-views` found the LEF equal to the database and two Liberty defects (no AXI4-Lite arcs, output load counted twice), both fixed in the views session | r10; d80ff64 |
-| sign-off | `SIGNOFF PASS` | **SIGNOFF OPEN** on r10: 25 checks pass; electrical, ir and slack open, each listed in `signoff/pending`; no sign-off run on r11 yet | r10, `runs/signoff.csv` |
+| setup and hold in sign-off, every mode and corner | no negative slack | passes (39 of 39 items): worst setup +21.0 ps at SS, worst hold +5.4 ps at FF (r10: setup -3.6 ps, shift-mode hold -121.9 ps) | f54678f, r12 sign-off run |
+| slew, capacitance and port buffers in sign-off | Liberty's limits | electrical passes (13 of 13 items; r10: 89 slew pins, no `scan_clk` port buffer); **clock slew at TT 67.9 ps on 7 clock pins against 60 ps** (one `clk_ctl` leaf), open | f54678f, r12 sign-off run |
+| static IR drop | 2% per rail | 1.51% on VDD and 1.76% on VSS at 146.3 mW (r10: 3.04% and 3.38%) | f54678f, r12 sign-off run |
+| DRC and LVS | no error beyond a stock block's | both pass | f54678f, r12 sign-off run |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes | all written from the r12 final database; `make compare-views` passes: LEF pins equal to the database (2,807), Liberty setup and hold equal and clock-to-output within 4.3 ps at SS, TT and FF | f54678f, r12 |
+| sign-off | `SIGNOFF PASS` | **SIGNOFF FAIL** on r12: 26 checks pass (slack, electrical and ir among them, all three open on r10); **clocks** fails on the clock slew above, and **exceptions** on two hold false paths whose reason stood two lines above them (moved directly above at the next commit, see below) | f54678f, r12 sign-off run, `runs/signoff.csv` |
 
 What is closed: the specification and review table, the Murphi models, the reference model, the
 full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met and the directed
 interface cases, mutants and coverage (in CI), the constraints of both modes, the flow from
-synthesis to GDS from committed files (r09), the hand-off views and their check, every clock
-target on the routed and extracted databases of r10 and r11, the
-`scan_en` tree, DRC and LVS (r10), and the project's own checks (scan shift, four-state, SLVT,
-floorplan, trunk report, views) with their self-tests on broken inputs.
+synthesis to GDS from committed files, rebuilt from an empty build folder in r12 with its ECO
+stage, every clock target of the trunk report on the final database and its SPEF, functional
+and shift-mode slack, slew and capacitance, static drop, DRC and LVS in the r12 sign-off run,
+the hand-off views and their check, and the project's own checks (scan shift on the final
+netlist, four-state, SLVT, floorplan, trunk report, views) with their self-tests on broken
+inputs.
 
-What is open: the sign-off of r11. Its flow carries a fix at the cause of each r10 miss: a
-denser grid (1.53% and 1.78% in a trial), a port buffer, repeaters and balancing on
-`scan_clk`, slew repairs after every hold repair and at global route, the reset pins held
-high in shift mode, setup margins after the tree and at global route, and an ECO stage that
-reroutes only the nets it changed. r11 routed with 0 violations and met every clock target
-on its extracted wires, but its own extraction reads setup -24.2 ps at SS and 96 slew pins,
-and its ECO stage, which repairs them, was still running when this README was written. No
-sign-off run of r11 has taken place, so each r10 miss stays in `signoff/pending`. The shift-mode repair of r11 added 7,472 hold buffers (r10: 2,876), most of
-them on short scan hops within the 20 ps margin. The cell count is far above the plan's
-estimate at every output-queue depth; the design was neither padded nor cut. CI took 1,264 s with
-its steps overlapped (measured by the CI run of commit 236d48a; 1,816 s before the overlap),
-against an aim of 20 minutes (1,200 s): 64 s over.
+What is open: the sign-off itself. The r12 sign-off run failed two checks. **clocks**: one
+`clk_ctl` leaf buffer drives ten synchronizer flops spread over 76 x 37 um, and seven of its
+clock pins see 67.9 ps of slew at TT against 60 ps; it is listed in `signoff/pending` and is
+not fixed yet. **exceptions**: the hold false paths on `rst_core_n` and `rst_ctl_n` had their
+written reason two lines above them, where the command does not look for it; each now has its
+reason directly above it, which `signoff run --only exceptions` checks, and the next full run
+confirms. No `make signoff` has run on a clean checkout, and release 1.0 is not made. The
+ECO stage took 68 minutes against an aim of about 30. The shift-mode repair adds 7,472 hold
+buffers (r10: 2,876), most of them on short scan hops within its 20 ps margin; this is listed
+as a weakness. The cell count is far above the plan's estimate at every output-queue depth;
+the design was neither padded nor cut. CI took 1,264 s with its steps overlapped (measured by
+the CI run of commit 236d48a; 1,816 s before the overlap), against an aim of 20 minutes
+(1,200 s): 64 s over.
 
 ## Tools
 
