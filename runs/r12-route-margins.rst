@@ -209,7 +209,9 @@ loads in the ECO stage, has not run.
 
 The two false paths (hold from ``rst_core_n`` and ``rst_ctl_n``) carried their reason in
 the comment of their group, two lines above. Each now has it directly above. The
-constraints changed only in comments, so the r12 database is unchanged.
+constraints changed only in comments, so the r12 database is unchanged. A run of
+``signoff run --only exceptions`` on the fix had not finished when this record was
+written.
 
 Not run
 -------
