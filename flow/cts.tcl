@@ -453,6 +453,69 @@ foreach entry $macro_pins {
 }
 puts "cts: $index macro clock buffers"
 
+# Split wide leaf nets
+# A small tree's top level can drive registers directly over more than the
+# cluster diameter. Its far pins then miss the 60 ps clock slew limit at TT
+# (r12: one clk_ctl leaf, ten registers over 76 x 37 um, 67.9 ps). A leaf
+# net whose registers span more than split_span um, as width plus height, is
+# cut at the widest gap along its longer side. Each part gets its own buffer
+# at its centroid, so that every register of the leaf keeps the same depth.
+set split_span 85.0
+set split_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set wide_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_clock_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend sinks $iterm
+    } else {
+      incr others
+    }
+  }
+  if {$others || [llength $sinks] < 2} continue
+  set points {}
+  foreach iterm $sinks {
+    lappend points [list $iterm {*}[pin_location $iterm]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height > $split_span} {
+    lappend wide_nets [list $net $points [expr {$width >= $height ? 1 : 2}] $width $height]
+  }
+}
+set split_cells 0
+foreach entry $wide_nets {
+  lassign $entry net points axis width height
+  set points [lsort -real -index $axis $points]
+  set cut 0
+  set widest -1.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  foreach part [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]] {
+    set iterms [lmap point $part {lindex $point 0}]
+    lassign [centroid $iterms] x y
+    set output [clock_buffer clock_split[incr split_cells] $split_master $x $y $net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  puts [format "cts: split %s, %d registers over %.1f x %.1f um, at a gap of %.1f um" \
+    [$net getName] [llength $points] $width $height $widest]
+}
+puts "cts: $split_cells split buffers"
+
 # Time the built tree
 # Propagate the clocks first, because wires of ideal clock nets are not
 # estimated.
@@ -536,7 +599,7 @@ estimate_parasitics -placement
 # Count the clock cells
 set counts {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_trunk|clock_branch|clock_macro|clock_delay|clkbuf)} [$inst getName] -> kind]} {
+  if {[regexp {^(clock_trunk|clock_branch|clock_macro|clock_split|clock_delay|clkbuf)} [$inst getName] -> kind]} {
     dict incr counts $kind
   }
 }
