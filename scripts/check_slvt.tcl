@@ -1,6 +1,6 @@
 # SLVT share check
 
-set database build/flow/results/6_final.odb
+set database build/flow/results/8_final.odb
 if {[info exists ::env(SLVT_DB)]} {
   set database $::env(SLVT_DB)
 }
