@@ -70,14 +70,15 @@ What is open: the sign-off itself. The r12 sign-off run failed two checks. **clo
 clock pins see 67.9 ps of slew at TT against 60 ps; it is listed in `signoff/pending` and is
 not fixed yet. **exceptions**: the hold false paths on `rst_core_n` and `rst_ctl_n` had their
 written reason two lines above them, where the command does not look for it; each now has its
-reason directly above it. A run of `signoff run --only exceptions` on that fix had not
-finished when this README was written, so the fix is not yet confirmed. No `make signoff` has run on a clean checkout, and release 1.0 is not made. The
+reason directly above it, and `signoff run --only exceptions` on the r12 database then
+passed (3 of 3 items, 1,972 s, at commit 463eba5). No `make signoff` has run on a clean checkout, and release 1.0 is not made. The
 ECO stage took 68 minutes against an aim of about 30. The shift-mode repair adds 7,472 hold
 buffers (r10: 2,876), most of them on short scan hops within its 20 ps margin; this is listed
 as a weakness. The cell count is far above the plan's estimate at every output-queue depth;
-the design was neither padded nor cut. CI took 1,264 s with its steps overlapped (measured by
-the CI run of commit 236d48a; 1,816 s before the overlap), against an aim of 20 minutes
-(1,200 s): 64 s over.
+the design was neither padded nor cut. CI took 1,631 s in the CI run of commit 6e39d19
+(1,264 s at commit 236d48a with the same steps overlapped; 1,816 s before the overlap),
+against an aim of 20 minutes (1,200 s): 431 s over. Most of it is the flow from synthesis
+through global placement, which every later CI step needs.
 
 ## Tools
 
