@@ -77,8 +77,8 @@ buffers (r10: 2,876), most of them on short scan hops within its 20 ps margin; t
 as a weakness. The cell count is far above the plan's estimate at every output-queue depth;
 the design was neither padded nor cut. CI took 1,631 s in the CI run of commit 6e39d19
 (1,264 s at commit 236d48a with the same steps overlapped; 1,816 s before the overlap),
-against an aim of 20 minutes (1,200 s): 431 s over. Most of it is the flow from synthesis
-through global placement, which every later CI step needs.
+against an aim of 20 minutes (1,200 s): 431 s over. The flow from synthesis through placement,
+whose database every later CI step reads, took 22 minutes on the build machine in run r13.
 
 ## Tools
 
