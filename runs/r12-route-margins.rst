@@ -202,9 +202,11 @@ the six directed interface cases added to the sign-off bench, failed its design 
 (``bench/runs: 18 runs (at most 12)``) and was stopped; the cases run in ``make test``.
 
 The clock slew sits on one ``clk_ctl`` leaf: ``clkbuf_3_3__f_clk_ctl`` (BUFx12f) drives
-``clknet_3_3__leaf_clk_ctl``, whose ten synchronizer flops of ``u_link_error_sync`` lie
-over 76 x 37 um because each sits near its link. The tree builder clustered them as one
-leaf. The fix, a smaller sink cluster diameter for ``clk_ctl`` or a buffer on the far
+``clknet_3_3__leaf_clk_ctl``, whose ten registers lie over 76 x 37 um: two bits of
+``field_a`` at the west end, and six ``init_credits`` bits and the two flops of bit 10 of
+``u_link_error_sync`` about 70 um east of them. The tree builder left them on one leaf.
+(An earlier version of this record called all ten synchronizer flops; the list above was
+read from the r13 clock-tree database, where the same leaf, 75.7 x 37.0 um, was split.) The fix, a smaller sink cluster diameter for ``clk_ctl`` or a buffer on the far
 loads in the ECO stage, has not run.
 
 The two false paths (hold from ``rst_core_n`` and ``rst_ctl_n``) carried their reason in
