@@ -9,11 +9,13 @@ makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
 ``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
 interface*.
 
-The block is not signed off. The last sign-off run, on the final database of run r12,
-passed timing in both modes, slew and load, static drop, DRC and LVS, and failed on the
-slew of seven clock pins of one ``clk_ctl`` leaf and on the placement of two written
-reasons in the constraints. Figures in this guide come from run r12 unless another run
-is named.
+The block is not signed off. The last sign-off run, on the final database of run r13,
+passed timing in both modes, clock slew, static drop, DRC and LVS, and failed on the
+slew of one data net inside the block (36 pins at FF, up to 354 ps against 320 ps).
+That net has no pin at the block's edge. The
+clock arrivals, views and their comparison below come from run r12, whose floorplan,
+pins and trunk r13 repeats. Other figures come from run r13 unless another run is
+named.
 
 
 Pins

@@ -154,3 +154,15 @@ produce the figure.
      - 0 router violations
      - 18,507
      - *Routing margins from the r11 extraction*
+   * - r13
+     - 463eba5
+     - ``make signoff`` from an empty build folder with the wide ``clk_ctl`` leaf split in
+       the tree stage, ECO stage with two routed rounds, sign-off run (SIGNOFF FAIL on
+       clock slew of a ``g_link[2]`` leaf and the slew of one data net)
+     - +40.0 after global-route repair, +9.9 in sign-off
+     - 0 in sign-off
+     - +4.7 (shift mode, FF, sign-off)
+     - 0
+     - 0 router violations
+     - 18,521
+     - *The wide clk_ctl leaf split*

@@ -6,9 +6,9 @@ all), matches links to the 16 vaults once per core cycle with iSLIP, and deliver
 whole to its vault's port. It is hardened as one flat block, `reedmace_xbar`, on ASAP7 at
 900 MHz, with a planned clock trunk and eight regional clock gates.
 
-![Routed layout of run r12: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
+![Routed layout of run r13: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
 
-The picture is the final database of run r12 (commit f54678f), drawn by
+The picture is the final database of run r13 (commit 463eba5), drawn by
 `make routed-picture` with the supply grid and the standard cells hidden.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port and register
@@ -38,47 +38,49 @@ change, and every later commit changes only the flow, the checks and the documen
 | starting utilization | 46% | 45.9% of cells and macros at floorplan, 48.5% placed, 53% on the final database (18,513 um2) | f54678f, r12, `make check-floorplan` |
 | band utilization | at most about 55% | south 39.7%, macro row 10.6%, north 48.2% (placed) | f54678f, r12, `make check-floorplan` |
 | scan chains | one domain each, at most 1,200 flops, 16 ports | 16 chains, longest 1,038; shift simulation passed every chain (1,520 shift cycles) on the final netlist | f54678f, r12, `make scan-shift` |
-| SLVT share | at most 25% of cells | 0.9% (992 of 104,469) on the final database | f54678f, r12, `make check-slvt` |
-| four-state reset check | no unknown control output | passes (4,582 samples, 0 unknown) | bd4d550, `make xcheck` |
-| trunk arrival spread at the eight gates | 30 ps | 10.5 ps at SS and 9.7 ps at FF on the final database and its SPEF ([excerpt](runs/r12-trunk-report.txt)) | f54678f, r12 |
-| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 340.1 ps at SS (248.5 at FF), links at most 212.3 ps, clk_ctl 351.1 ps, on the final database and its SPEF | f54678f, r12 |
-| skew per domain | 80 ps | clk_core 37.4 ps, clk_ctl 28.0 ps, links at most 61.4 ps at SS, on the final database and its SPEF | f54678f, r12 |
-| clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | f54678f, r12 |
-| setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations (r12 repeats r11 to this stage) | f54678f, r12 |
-| setup and hold after global route and repair | no negative slack | worst setup +42.0 ps at SS (40 ps margin), hold +10.6 ps at FF, overflow 0, 961,915 um of wire | f54678f, r12 |
-| detailed route | no marker | 0 violations (1 h 56 min at 14 threads, 39.4 GB peak); the ECO stage rerouted 106 nets with 0 violations | f54678f, r12 |
-| setup and hold, routed and extracted (own extraction) | no negative slack | functional setup +21.9 ps at SS, hold +5.7 ps at FF, 0 slew violations; shift-mode hold -8.4 ps, repaired by the ECO stage with 53 hold buffers (r11: setup -24.2 ps, 96 slew pins) | f54678f, r12 |
-| setup and hold in sign-off, every mode and corner | no negative slack | passes (39 of 39 items): worst setup +21.0 ps at SS, worst hold +5.4 ps at FF (r10: setup -3.6 ps, shift-mode hold -121.9 ps) | f54678f, r12 sign-off run |
-| slew, capacitance and port buffers in sign-off | Liberty's limits | electrical passes (13 of 13 items; r10: 89 slew pins, no `scan_clk` port buffer); **clock slew at TT 67.9 ps on 7 clock pins against 60 ps** (one `clk_ctl` leaf), open | f54678f, r12 sign-off run |
-| static IR drop | 2% per rail | 1.51% on VDD and 1.76% on VSS at 146.3 mW (r10: 3.04% and 3.38%) | f54678f, r12 sign-off run |
-| DRC and LVS | no error beyond a stock block's | both pass | f54678f, r12 sign-off run |
+| SLVT share | at most 25% of cells | 0.9% (917 of 104,543) on the final database | 463eba5, r13, `make signoff` |
+| four-state reset check | no unknown control output | passes (4,582 samples, 0 unknown) | 463eba5, r13, `make signoff` |
+| trunk arrival spread at the eight gates | 30 ps | 8.6 ps at SS on the final database and its SPEF (r12: 10.5 ps at SS and 9.7 ps at FF, [excerpt](runs/r12-trunk-report.txt)); the FF report was cut by the stop | 463eba5, r13, `make signoff` |
+| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 347.5 ps at SS (2.5 ps to spare), links at most 218.3 ps, clk_ctl 370.3 ps, on the final database and its SPEF | 463eba5, r13, `make signoff` |
+| skew per domain | 80 ps | clk_core 35.8 ps, clk_ctl 40.4 ps, links at most 66.5 ps at SS, on the final database and its SPEF | 463eba5, r13, `make signoff` |
+| clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | 463eba5, r13 |
+| setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations | 463eba5, r13 |
+| setup and hold after global route and repair | no negative slack | worst setup +40.0 ps at SS (40 ps margin), hold +10.3 ps at FF, overflow 0, 961,908 um of wire | 463eba5, r13 |
+| detailed route | no marker | 0 violations (1 h 51 min at 14 threads, 40.2 GB peak); the ECO stage's two rounds rerouted 2 and 186 nets with 0 violations, in 1 h 50 min | 463eba5, r13 |
+| setup and hold, routed and extracted (own extraction) | no negative slack | functional setup +9.9 ps at SS, hold +3.6 ps, 45 slew pins on two nets (one buffer added, the worst net left, see the sign-off row); shift-mode hold -32.0 ps, repaired by the ECO stage with 93 hold buffers | 463eba5, r13 |
+| setup and hold in sign-off, every mode and corner | no negative slack | passes (39 of 39 items): worst setup +9.9 ps at SS, worst hold +4.7 ps (shift mode, FF); r12: +21.0 and +5.4 ps | 463eba5, r13 sign-off run |
+| slew, capacitance and port buffers in sign-off | Liberty's limits; 60 ps on clock pins at TT | **electrical fails: 36 pins at FF up to 353.9 ps against 320 ps, all loads of one net**; **clock slew at TT 64.2 ps on 8 register clock pins of one `g_link[2]` leaf**; the r12 `clk_ctl` leaf (67.9 ps) is split and passes; both open | 463eba5, r13 sign-off run |
+| static IR drop | 2% per rail | 1.51% on VDD and 1.76% on VSS at 146.4 mW (r10: 3.04% and 3.38%) | 463eba5, r13 sign-off run |
+| DRC and LVS | no error beyond a stock block's | both pass | 463eba5, r13 sign-off run |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes | all written from the r12 final database; `make compare-views` passes: LEF pins equal to the database (2,807), Liberty setup and hold equal and clock-to-output within 4.3 ps at SS, TT and FF | f54678f, r12 |
-| sign-off | `SIGNOFF PASS` | **SIGNOFF FAIL** on r12: 26 checks pass (slack, electrical and ir among them, all three open on r10); **clocks** fails on the clock slew above, and **exceptions** on two hold false paths whose reason stood two lines above them (moved directly above at the next commit, see below) | f54678f, r12 sign-off run, `runs/signoff.csv` |
+| sign-off | `SIGNOFF PASS` | **SIGNOFF FAIL** on r13 from `make signoff` on an empty build folder: 26 checks pass, exceptions among them; **clocks** and **electrical** fail on the two slews above (r12: clocks and exceptions failed) | 463eba5, r13 sign-off run, `runs/signoff.csv` |
 
 What is closed: the specification and review table, the Murphi models, the reference model, the
 full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met and the directed
-interface cases, mutants and coverage (in CI), the constraints of both modes, the flow from
-synthesis to GDS from committed files, rebuilt from an empty build folder in r12 with its ECO
-stage, every clock target of the trunk report on the final database and its SPEF, functional
-and shift-mode slack, slew and capacitance, static drop, DRC and LVS in the r12 sign-off run,
-the hand-off views and their check, and the project's own checks (scan shift on the final
-netlist, four-state, SLVT, floorplan, trunk report, views) with their self-tests on broken
-inputs.
+interface cases, mutants and coverage (in CI), the constraints of both modes and their
+written reasons, the flow from synthesis to GDS from committed files, rebuilt from an empty
+build folder by `make signoff` in r13 with its ECO stage, every clock target of the trunk
+report at SS on the final database and its SPEF, functional and shift-mode slack, static
+drop, DRC and LVS in the r13 sign-off run, the r12 hand-off views and their check, and the
+project's own checks with their self-tests on broken inputs.
 
-What is open: the sign-off itself. The r12 sign-off run failed two checks. **clocks**: one
-`clk_ctl` leaf buffer drives ten synchronizer flops spread over 76 x 37 um, and seven of its
-clock pins see 67.9 ps of slew at TT against 60 ps; it is listed in `signoff/pending` and is
-not fixed yet. **exceptions**: the hold false paths on `rst_core_n` and `rst_ctl_n` had their
-written reason two lines above them, where the command does not look for it; each now has its
-reason directly above it, and `signoff run --only exceptions` on the r12 database then
-passed (3 of 3 items, 1,972 s, at commit 463eba5). No `make signoff` has run on a clean checkout, and release 1.0 is not made. The
-ECO stage took 68 minutes against an aim of about 30. The shift-mode repair adds 7,472 hold
-buffers (r10: 2,876), most of them on short scan hops within its 20 ps margin; this is listed
-as a weakness. The cell count is far above the plan's estimate at every output-queue depth;
-the design was neither padded nor cut. CI took 1,631 s in the CI run of commit 6e39d19
-(1,264 s at commit 236d48a with the same steps overlapped; 1,816 s before the overlap),
-against an aim of 20 minutes (1,200 s): 431 s over. The flow from synthesis through placement,
-whose database every later CI step reads, took 22 minutes on the build machine in run r13.
+What is open: the sign-off itself, so there is no release 1.0. The r13 sign-off run failed
+two checks, both listed in `signoff/pending`. **electrical**: one net inside the block, a
+BUFx24 driving 91 inputs with 35.9 fF of wire, reads up to 353.9 ps of slew against 320 ps.
+The ECO stage's slew repair ran without parasitics and left it. **clocks**: eight register
+clock pins of one `g_link[2]` read leaf read 64.2 ps at TT against 60 ps. The r12 `clk_ctl`
+leaf is split by the clock-tree stage and passes; the cause of the new leaf has not been
+read yet. The `clk_core` insertion (347.5 ps at SS) leaves 2.5 ps to its 350 ps limit. In
+`make signoff` of r13 the trunk report at FF and the scan shift simulation were cut by the
+stop, and the views were not written again from the r13 database. The ECO stage took
+1 h 50 min against an aim of about 30 minutes, because each of its two rounds runs the
+router's full passes (64 minutes for one buffer). The shift-mode repair adds 7,466 hold
+buffers, most of them on short scan hops within its 20 ps margin; this is listed as a
+weakness. The cell count is far above the plan's estimate at every output-queue depth; the
+design was neither padded nor cut. CI took 1,631 s in the CI run of commit 6e39d19 (1,264 s
+at commit 236d48a with the same steps overlapped; 1,816 s before the overlap), against an aim
+of 20 minutes (1,200 s): 431 s over. The flow from synthesis through placement, whose
+database every later CI step reads, took 22 minutes on the build machine in run r13.
 
 ## Tools
 
