@@ -325,14 +325,15 @@ Open items
    :widths: 26 40 34
 
    * - item
-     - run r12
+     - run r13
      - what it means for you
+   * - slew of one data net
+     - up to 353.9 ps at FF on 36 inputs of one net inside the block, against 320 ps
+     - none at the ports, because both lie inside the block
    * - clock slew
-     - 67.9 ps at TT on 7 clock pins of the ``clk_ctl`` synchronizers of the link
-       error flags, against 60 ps
-     - no change at the ports or in the views
-   * - written reasons of two hold false paths
-     - placed two lines above the commands; moved directly above them since
-     - none
+     - 64.2 ps at TT on 8 register clock pins of one ``g_link[2]`` read leaf, against
+       60 ps
+     - none at the ports, because both lie inside the block
 
-The sign-off run that confirms both items is not recorded yet.
+The written reasons of the two reset hold false paths, open after run r12, pass in the
+r13 sign-off run.
