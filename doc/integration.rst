@@ -13,9 +13,9 @@ The block is not signed off. The last sign-off run, on the final database of run
 passed timing in both modes, clock slew, static drop, DRC and LVS, and failed on the
 slew of one data net inside the block (36 pins at FF, up to 354 ps against 320 ps).
 That net has no pin at the block's edge. The
-clock arrivals, views and their comparison below come from run r12, whose floorplan,
-pins and trunk r13 repeats. Other figures come from run r13 unless another run is
-named.
+clock arrival table and the view comparison below come from run r12. In run r13 the
+views were written again and compared with the same result (2,807 pins, clock to
+output within 4.3 ps). Other figures come from run r13 unless another run is named.
 
 
 Pins

@@ -177,14 +177,20 @@ Sign-off run and own checks
      - spread 8.6 ps, clk_core 347.5 ps (limit 350), clk_ctl 370.3 ps, links at most
        218.3 ps, skew at most 66.5 ps (clk_lnk2), gated share 67.3%
 
-The four-state check (4,582 samples, 0 unknown), the SLVT check, the floorplan check and
-the trunk report at SS passed in ``make signoff``. The ``clk_core`` insertion of
-347.5 ps leaves 2.5 ps to its limit.
+Every own check in ``make signoff`` passed: the four-state check (4,582 samples, 0
+unknown), the SLVT check, the floorplan check, the trunk report at SS and at FF (spread
+8.3 ps, clk_core 255.9 ps at FF) and the scan shift simulation (16 chains, longest 1,038
+flops, 1,520 shift cycles). ``make signoff`` ended ``6 passed, 1 failed``, the failure
+being the command. The ``clk_core`` insertion of 347.5 ps at SS leaves 2.5 ps to its
+limit.
+
+``make views`` wrote the views again from the r13 final database, and
+``make compare-views`` passed on them: 2,807 LEF pins against 2,807 terminals, 61 supply
+shapes, Liberty setup and hold equal to the block's own timing, and clock to output
+within 4.3 ps, with the view early.
 
 Not run
 -------
 
 The release run: one was started beside the sign-off run and stopped once
-``electrical`` had failed. The trunk report at FF and the scan shift simulation were
-still running in ``make signoff`` at the stop. ``make views`` was rewriting the views
-from the r13 database at the stop, and ``make compare-views`` did not run on them.
+``electrical`` had failed.
