@@ -12,10 +12,13 @@ set step $::env(ECO_STEP)
 # held about 37 GB at six threads as at ten, so it runs alone on 14.
 set_thread_count 14
 
-# Read the SS and FF views
+# Read the views of this step
+# The clock step reads TT, where the clock slew limit applies, and the
+# other steps read SS and FF.
 suppress_message STA 1212
-define_corners ss ff
-foreach corner {ss ff} {
+set corners [expr {$step eq "clock" ? {tt} : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
   set tag [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
     set families {}
@@ -30,35 +33,67 @@ foreach corner {ss ff} {
 }
 
 # Read the database of this round
-# The functional round reads the routed database and the shift round reads
-# the result of the functional one.
+# The functional round reads the routed database. The shift round reads the
+# functional round's result, placed and globally routed, whose changed nets
+# are routed in detail together with its own.
 set mode $::env(ECO_MODE)
-set stem [expr {$mode eq "func" ? "7_route" : "7_eco"}]
+set stem [expr {$mode eq "func" ? "7_route" : "7_eco_func"}]
 read_db $build/$stem.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
 
 # Extract in a session of its own
 # Extraction drops the router's patches from the database in memory, so the
-# parasitics are written here and the repair session reads them from file.
+# parasitics are written here and the repair sessions read them from file.
 if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$stem.spef
-  puts "eco: wrote $build/$stem.spef"
+  write_spef $build/7_route.spef
+  puts "eco: wrote $build/7_route.spef"
   exit
 }
 
-# Read the extracted parasitics
-read_spef -corner ss $build/$stem.spef
-read_spef -corner ff $build/$stem.spef
+# Read the extracted parasitics of the routed database
+# In the shift round, the nets that the functional round changed keep their
+# routed parasitics or, if new, have none until the sign-off extraction.
+foreach corner $corners {
+  read_spef -corner $corner $build/7_route.spef
+}
 set clock_tree_built 1
+
+# List the register clock pins over the slew limit at TT
+# Sign-off limits clock slew at register clock pins to 60 ps at TT. A leaf
+# whose route reaches some registers through a long detour on M2 and M3
+# misses it there (r13: 8 registers of a g_link[2] read leaf, 64.2 ps),
+# though the tree stage's estimate was within it. Pins over clock_slew_limit
+# are written with their net and location for the functional round.
+set clock_slew_limit 57.0
+set clock_file $build/7_route_clock.txt
+if {$step eq "clock"} {
+  read_sdc constraints/func.sdc
+  set channel [open $clock_file w]
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_limit} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    puts $channel [join [list [$net getName] [$iterm getName] [format %.1f $slew]] \t]
+    incr count
+  }
+  close $channel
+  puts "eco: $count register clock pins over $clock_slew_limit ps at TT, written to $clock_file"
+  exit
+}
 
 # List the pins of tight functional paths
 # Shift-mode hold buffers must stay off these pins. A crossing shares its
 # capture pin with paths inside clk_core (head_len into head_length), and a
 # buffer there cost 134 ps of functional setup after the clock tree.
-set critical_file $build/${stem}_critical.txt
+set critical_file $build/7_eco_critical.txt
 if {$step eq "critical"} {
   read_sdc constraints/func.sdc
   set pins {}
@@ -115,11 +150,47 @@ set capacitance_violations [sta::max_capacitance_violation_count]
 set_case_analysis $scan_value $scan_ports
 puts "eco: $slew_violations slew and $capacitance_violations capacitance violations in $mode mode"
 
+# Read the clock pins over the slew limit
+set clock_pins {}
+if {$mode eq "func"} {
+  set channel [open $clock_file]
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] net_name pin_name slew
+    dict lappend clock_pins $net_name $pin_name
+  }
+  close $channel
+}
+
+# List the nets with a load over the slew limit on the extracted parasitics
+# The scan pins are freed as for the count above.
+unset_case_analysis $scan_ports
+report_check_types -max_slew -violators -no_line_splits > $build/7_eco_${mode}_slew.rpt
+set_case_analysis $scan_value $scan_ports
+set slew_nets {}
+set channel [open $build/7_eco_${mode}_slew.rpt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+    dict set slew_nets [$net getName] $net
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "eco: unparsed slew report line: $line"
+  }
+}
+close $channel
+if {[dict size $slew_nets] == 0 && $slew_violations > 0} {
+  error "eco: $slew_violations slew violations counted but none listed"
+}
+puts "eco: [dict size $slew_nets] nets over the slew limit, [dict size $clock_pins] clock nets over $clock_slew_limit ps"
+
 # Keep a clean route
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_violations == 0 && $capacitance_violations == 0} {
-  puts "eco: no violation in $mode mode, the routed database is kept"
-  write_db $build/7_eco.odb
-  puts "eco: wrote $build/7_eco.odb"
+# A shift round must still route what the functional round changed.
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_violations == 0 && $capacitance_violations == 0
+    && [dict size $clock_pins] == 0 && ($mode eq "func" || [design_is_routed])} {
+  set out [expr {$mode eq "func" ? "7_eco_func" : "7_eco"}]
+  puts "eco: no violation in $mode mode, the database is kept"
+  write_db $build/$out.odb
+  puts "eco: wrote $build/$out.odb"
   exit
 }
 
@@ -146,6 +217,64 @@ proc net_pins {block} {
     dict set pins [$net getName] [lsort [$net getITerms]]
   }
   return $pins
+}
+
+# Place a cell with its centre at a point in um
+proc place_at {inst x y} {
+  global dbu
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+    [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Return the centre of an iterm's instance in um
+proc iterm_location {iterm} {
+  global dbu
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Move a group of loads onto a new buffer at their centroid
+proc split_loads {name master net iterms sig_type} {
+  global block
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $iterms]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType $sig_type
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  place_at $inst [expr {$x / $count}] [expr {$y / $count}]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# Cut a list of loads in halves at the median of the longer side until each
+# part has at most max_loads loads over at most max_span um
+proc bisect_loads {iterms max_loads max_span} {
+  set points [lmap iterm $iterms {list $iterm {*}[iterm_location $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $max_loads && $width + $height <= $max_span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [bisect_loads $low $max_loads $max_span] [bisect_loads $high $max_loads $max_span]]
 }
 
 # Record the fillers and remove them
@@ -178,12 +307,52 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
+
+# Split the clock leaves over the slew limit
+# The pins over the limit move to a new leaf buffer at their centroid, which
+# the long route then reaches with one load.
+set clock_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set clock_splits 0
+dict for {net_name pin_names} $clock_pins {
+  set net [$block findNet $net_name]
+  set iterms [lmap pin_name $pin_names {$block findITerm $pin_name}]
+  if {$net eq "NULL" || "NULL" in $iterms} {
+    error "eco: clock net $net_name or one of its pins is not in the database"
+  }
+  split_loads eco_${mode}_clock[incr clock_splits] $clock_master $net $iterms CLOCK
+  puts "eco: [llength $iterms] clock pins of $net_name moved to eco_${mode}_clock$clock_splits"
+}
+
+# Split the nets over the slew limit by location
+# repair_design estimates wires from placement and passed a net of 91 loads
+# whose routed wire (35.9 fF) took its far loads to 354 ps (r13). Each part
+# of at most 24 loads within 25 um gets a buffer at its centroid.
+set slew_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set slew_splits 0
+dict for {net_name net} $slew_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set parts [bisect_loads $loads 24 25.0]
+  if {[llength $parts] < 2} {
+    puts "eco: $net_name has [llength $loads] loads in one part and is left to repair_design"
+    continue
+  }
+  foreach part $parts {
+    split_loads eco_${mode}_slew[incr slew_splits] $slew_master $net $part SIGNAL
+  }
+  puts "eco: [llength $loads] loads of $net_name split in [llength $parts] parts"
+}
+
 if {$slew_violations > 0 || $capacitance_violations > 0} {
   unset_case_analysis $scan_ports
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis $scan_value $scan_ports
 }
-if {$setup_slack < 0.0} {
+if {$mode eq "func" && [sta::worst_slack_cmd max] < 0.0} {
   repair_timing -setup -setup_margin 5 -skip_pin_swap
 }
 if {$mode eq "func" && [sta::worst_slack_cmd min] < 0.0} {
@@ -244,6 +413,9 @@ if {$mode eq "shift"} {
   }
   puts "eco: $delay_cells delay cells on shift-mode hold paths"
 }
+
+puts [format "eco: %s mode setup WNS %.1f ps, hold WNS %.1f ps after repair, new nets without parasitics" \
+  $mode [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Legalize only new and resized cells
 # Every other cell is locked around the legalization, so that the routed
@@ -348,6 +520,14 @@ check_placement
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# Leave the functional round's changes to the shift round's detailed route
+if {$mode eq "func"} {
+  puts "eco: $new_cells new cells, $resized_cells resized cells, [dict size $reroute] nets to route in the shift round"
+  write_db $build/7_eco_func.odb
+  puts "eco: wrote $build/7_eco_func.odb"
+  exit
+}
 
 # Route in detail
 # The router keeps every remaining wire, but its first pass still checks the

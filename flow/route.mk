@@ -13,15 +13,16 @@ $(RESULTS)/7_route.odb: $(STAMPS)/route.hash
 	$(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
 # Repair timing on the routed database
-# Each round extracts in one session and repairs in the next. The shift-mode
-# hold round works on the result of the functional round.
+# Extract the routed database once, list the clock pins over the slew limit
+# at TT, repair the functional mode, list the tight functional paths, repair
+# shift-mode hold, and route the changes of both rounds in one detailed route.
 INPUTS_eco := $(RESULTS)/7_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/eco.hash: $(INPUTS_eco)
 eco: $(RESULTS)/7_eco.odb
 $(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash
 	ECO_STEP=extract ECO_MODE=func $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_extract.log
+	ECO_STEP=clock ECO_MODE=func $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_clock.log
 	ECO_STEP=repair ECO_MODE=func $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
-	ECO_STEP=extract ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_shift_extract.log
 	ECO_STEP=critical ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_critical.log
 	ECO_STEP=repair ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_shift.log
 
