@@ -301,6 +301,18 @@ Global placement alone spreads a read side's registers up to 100 um north of its
 and their leaf tree then takes about 150 ps (run r04). The flow therefore presses each
 link's read-side registers into a 20 um band above its macros after global placement.
 
+Sign-off limits the slew at register clock pins to 60 ps at TT. A leaf buffer drives
+its registers through wires on M2 to M5, whose resistance sets the slew at the far pins
+more than the driver does. The tree stage therefore cuts any leaf whose registers span
+more than 85 um (width plus height) at its widest gap and gives each part its own buffer
+(run r12: one ``clk_ctl`` leaf at 67.9 ps). A narrower leaf can still miss once routed,
+when its route reaches a few registers by a detour (run r13: eight ``g_link[2]`` read
+registers at 64.2 ps, reached over about 60 um of wire, half of it on M2 and M3, from a
+buffer 34 um away). The ECO stage reads the routed database's own extraction at TT, and moves every
+register clock pin over 57 ps to a new leaf buffer at those registers' centroid. The
+3 ps below the limit cover the difference between the stage's extraction and
+sign-off's, which was 0.2 ps on that leaf.
+
 
 Resets and modes
 ----------------
@@ -346,6 +358,16 @@ whose test enable is held at 1 passes no clock edge in OpenSTA, and the gated re
 would then go untimed. On the routed database, the shift round of the ECO holds the
 cells and nets of each functional path within 50 ps of its limit, because a crossing
 shares its capture flop with paths inside ``clk_core``.
+
+The ECO stage extracts the routed database once. Its functional round repairs slew,
+setup and hold on that extraction, and its shift round repairs shift-mode hold on the
+result; the changes of both rounds are then routed in one detailed route, because the
+router's first passes cover the whole block however few nets changed (run r13: 64
+minutes for one buffer). A net whose loads the extraction reads over the slew limit is
+cut in halves at the median of its longer side until each part has at most 24 loads
+within 25 um, and each part gets a buffer at its centroid. The stock slew repair
+estimates wires from placement and does not see such a net (run r13: 91 loads, 35.9 fF
+of routed wire, 354 ps at FF).
 
 
 Floorplan
@@ -654,7 +676,8 @@ About 26,500 cells of the depth-2 netlist are inverters and buffers inserted by 
 delay-driven mapping, and most of the rest are the allocator's 64 head-length lookups,
 the queue occupancy logic of each ingress and the crossbar multiplexers. An area-driven
 mapping of the same RTL gave 58,570 cells. The registered request state and pool flags
-came after this run, and a synthesis of the current RTL has not been recorded yet.
+came after this run. The synthesis of the frozen RTL at ``OQ_DEPTH`` = 1 in run r13
+(commit 463eba5) gave 93,384 cells and 15,847 um\ :sup:`2` with the macros.
 
 LVT is the main flavour. SLVT is used only where a path needs it, mainly the clock
 path, and stays under 25% of cells.
