@@ -9,13 +9,8 @@ makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
 ``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
 interface*.
 
-The block is not signed off. The last sign-off run, on the final database of run r13,
-passed timing in both modes, clock slew, static drop, DRC and LVS, and failed on the
-slew of one data net inside the block (36 pins at FF, up to 354 ps against 320 ps).
-That net has no pin at the block's edge. The
-clock arrival table and the view comparison below come from run r12. In run r13 the
-views were written again and compared with the same result (2,807 pins, clock to
-output within 4.3 ps). Other figures come from run r13 unless another run is named.
+The block is signed off. The sign-off run on the final database of run r14 gave SIGNOFF
+PASS, and every figure below comes from run r14 unless another run is named.
 
 
 Pins
@@ -65,7 +60,7 @@ the die edge carries only the pins, and no route of yours may cross the block.
 Clocks
 ------
 
-.. list-table:: Clock arrivals, routed and extracted (run r12)
+.. list-table:: Clock arrivals, routed and extracted (run r14)
    :header-rows: 1
    :widths: 16 14 30 22 18
 
@@ -77,18 +72,18 @@ Clocks
    * - ``clk_core``
      - 900 MHz
      - west edge, southwest corner
-     - 340.1 ps (248.5 ps at FF)
-     - 37.4 ps
+     - 347.4 ps (255.8 ps at FF)
+     - 35.9 ps
    * - ``clk_ctl``
      - 450 MHz
      - none, made on the block
-     - 351.1 ps
-     - 28.0 ps
+     - 370.3 ps
+     - 40.4 ps
    * - ``clk_lnk0`` to ``clk_lnk3``
      - 781.25 MHz
      - south edge, west end of each link port
-     - 212.3 ps at most
-     - 61.4 ps at most
+     - 218.6 ps at most
+     - 66.5 ps at most
 
 ``clk_core`` comes from the cube's core PLL. Inside the block it passes a pin buffer
 and the scan multiplexer and runs on a planned trunk to eight regional gates. Each
@@ -171,7 +166,7 @@ each within one clock domain and at most 1,200 flops long. They are stitched in
 placement order and never end on a synchronizer's first stage, and synchronizer flops
 are left out of them. Every scan flop drives its chain from an inverting output, and a
 chain of odd length therefore shows its input inverted. The chain list that stitching
-writes gives the domain, length and end flops of each chain. In run r12 the longest
+writes gives the domain, length and end flops of each chain. In run r14 the longest
 chain held 1,038 flops, and the shift simulation passed every chain in 1,520 cycles on
 the final netlist.
 
@@ -217,8 +212,8 @@ your rows.
 Sign-off takes the feed points as ideal sources, and the block's static drop is
 therefore counted from its M9 straps. The drops of the two levels add. Leave the block
 2% of the supply on each rail (14 mV at the typical 0.7 V), and keep the drop of your
-grid up to those straps within the chip budget less that share. In run r12 the block
-measured 1.51% on VDD (10.5 mV) and 1.76% on VSS (12.3 mV) at 146.3 mW, within its
+grid up to those straps within the chip budget less that share. In run r14 the block
+measured 1.51% on VDD (10.5 mV) and 1.76% on VSS (12.3 mV) at 146.4 mW, within its
 share.
 
 
@@ -248,14 +243,14 @@ Hand-off views
      - Arrival of ``clk_core`` at each regional gate and at the leaves, at SS and FF
 
 ``make views`` wrote the eleven files of these views, all but the trunk report, from
-the final database of run r12. Each Liberty view was written in a separate session
+the final database of run r14. Each Liberty view was written in a separate session
 from the extracted parasitics of its corner, because with several corners loaded every
 view took the slow corner's clock to output, which would hide hold misses at your
 level. Time each corner with the view of that corner, and use only views of the final
 database, because the clock latency of an earlier database differs from the routed
 one.
 
-``make compare-views`` checked the r12 views against the final database:
+``make compare-views`` checked the r14 views against the final database:
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +283,9 @@ budgets of the interface (510 ps on the links, 610 ps on the vaults, 1,000 ps on
 AXI4-Lite and 500 ps on ``ctl_phase``) and with a minimum external delay of 0 on every
 data port, both counted from the mean clock arrival at its port registers. Keep your
 setup paths within those budgets, and keep your hold paths above 0 with a margin at your
-level, because the hold margin inside the block is small. In the r12 sign-off run the
-block's worst hold was +5.4 ps at FF and its worst setup +21.0 ps at SS.
+level, because the hold margin inside the block is small. In the r14 sign-off run the
+block's worst hold was +4.9 ps at FF (shift mode, +7.2 ps in functional mode) and its
+worst setup +9.8 ps at SS.
 
 
 Estimates
@@ -304,13 +300,13 @@ derate in both modes, and the figures below, which include the macros, are estim
 
    * - figure
      - reason
-   * - setup and hold slack of the block (run r12)
+   * - setup and hold slack of the block (run r14)
      - They include the macros' read and write paths on the typical view.
-   * - clock arrivals at SS and FF (run r12), and with them the clock arcs of the
+   * - clock arrivals at SS and FF (run r14), and with them the clock arcs of the
        Liberty views
      - The link and read-side trees drive the macros' clock pins, whose load comes
        from the typical view.
-   * - power (146.3 mW) and static drop (run r12)
+   * - power (146.4 mW) and static drop (run r14)
      - Each macro is counted at 2.5 mW, not from its view.
 
 No data arc of a Liberty view passes through a macro, because every port is registered
@@ -320,20 +316,5 @@ at its pin.
 Open items
 ----------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 40 34
-
-   * - item
-     - run r13
-     - what it means for you
-   * - slew of one data net
-     - up to 353.9 ps at FF on 36 inputs of one net inside the block, against 320 ps
-     - none at the ports, because both lie inside the block
-   * - clock slew
-     - 64.2 ps at TT on 8 register clock pins of one ``g_link[2]`` read leaf, against
-       60 ps
-     - none at the ports, because both lie inside the block
-
-The written reasons of the two reset hold false paths, open after run r12, pass in the
-r13 sign-off run.
+No item of the sign-off is open. The block's ``clk_core`` insertion is 347.4 ps at SS,
+2.6 ps under its 350 ps limit, and the clock arcs of the Liberty views carry it.

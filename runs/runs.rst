@@ -166,3 +166,15 @@ produce the figure.
      - 0 router violations
      - 18,521
      - *The wide clk_ctl leaf split*
+   * - r14
+     - 38a2018
+     - ``make signoff`` in r13's build folder: stages to the detailed route kept by their
+       content hashes, ECO stage with the clock-leaf and load splits and one detailed
+       route, final database, views and a sign-off run (SIGNOFF PASS)
+     - +9.8 in sign-off
+     - 0 in sign-off
+     - +4.9 (shift mode, FF, sign-off)
+     - 0
+     - 0 router violations
+     - 18,523
+     - *Slew splits in the ECO stage, one detailed route, SIGNOFF PASS*

@@ -6,9 +6,9 @@ all), matches links to the 16 vaults once per core cycle with iSLIP, and deliver
 whole to its vault's port. It is hardened as one flat block, `reedmace_xbar`, on ASAP7 at
 900 MHz, with a planned clock trunk and eight regional clock gates.
 
-![Routed layout of run r13: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
+![Routed layout of run r14: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
 
-The picture is the final database of run r13 (commit 463eba5), drawn by
+The picture is the final database of run r14 (commit 38a2018), drawn by
 `make routed-picture` with the supply grid and the standard cells hidden.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port and register
@@ -18,9 +18,14 @@ behaviour in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Targets and results
 
-The block is **not signed off**. Only a `SIGNOFF PASS` from the sign-off command signs it
-off. Each figure names the commit and the run that gave it; the runs are recorded under
-[runs/](runs/runs.rst), and the last sign-off run's figures are in `runs/signoff.csv`.
+The block is **signed off**: `make signoff` in run r14 (commit 38a2018) gave
+`SIGNOFF PASS reedmace_xbar: 28 passed` and passed every one of the project's own checks.
+**Release 1.0** is commit ea5e771: `signoff run signoff/reedmace_xbar.toml --release` on
+its tree and the r14 build gave `SIGNOFF PASS reedmace_xbar: 29 passed`, with every main
+figure within its bar of `runs/signoff.csv` (record, 17 of 17). The commits after it change
+only documents and the testbench's directed cases.
+Each figure names the commit and the run that gave it. The runs are recorded under
+[runs/](runs/runs.rst), and the sign-off run's figures are in `runs/signoff.csv`.
 
 **RTL freeze.** The RTL is frozen at commit 203828a. No run since has called for an RTL
 change, and every later commit changes only the flow, the checks and the documents.
@@ -29,56 +34,70 @@ change, and every later commit changes only the flow, the checks and the documen
 |---|---|---|---|
 | line rate, uniform one-flit reads on all links | 1000 permille | 1000 permille | 203828a, sign-off bench ([r02](runs/r02-bench-mutants.rst)); again in the r10 sign-off run |
 | idle latency, link port to vault port | at most 16 core cycles | 12 core cycles | 203828a, r02; again in the r10 sign-off run |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (seed 2: 27 and 17); 30 of 30 and 17 of 20 in the r10 sign-off run | 3adba25, r02; r10 |
-| coverage | 90% of lines and branches | lines 100%, branches 99.4% | 3adba25, r02; in CI |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 in the r14 sign-off run (r02: 30 of 30 and 18 of 20, seed 2: 27 and 17); three control survivors listed below | 38a2018, r14; 3adba25, r02 |
+| coverage | 90% of lines and branches | lines 100%, branches 100% with the one listed exclusion (r02: 99.4% of branches without it) | 38a2018, r14 sign-off run; in CI |
 | directed interface cases | each meeting of requests has an outcome in the interface document and a run | 6 of 6 pass in `make test` (18 runs with the bench); outside the sign-off bench, which accepts at most twelve runs (a sign-off run with 18 failed its design check on that count) | 8750454; r12 sign-off attempt |
 | cells at synthesis | about 50,000 (estimate), 100,000 ceiling | 93,368 at `OQ_DEPTH` 1, **far above the estimate** | 203828a, [r01](runs/r01-oq-depth.rst) |
 | `OQ_DEPTH` | 1 to 3, nearest 50,000 cells | 1 | r01 |
 | outline, and the die-area goal | 2:1, vault edge long; at most 35,900 um2 | die 266.436 x 134.730 um (35,897 um2), core 263.736 x 132.030 um, now fixed in the floorplan script | 8f93e46; fb98c86, r11 |
-| starting utilization | 46% | 45.9% of cells and macros at floorplan, 48.5% placed, 53% on the final database (18,513 um2) | f54678f, r12, `make check-floorplan` |
-| band utilization | at most about 55% | south 39.7%, macro row 10.6%, north 48.2% (placed) | f54678f, r12, `make check-floorplan` |
-| scan chains | one domain each, at most 1,200 flops, 16 ports | 16 chains, longest 1,038; shift simulation passed every chain (1,520 shift cycles) on the final netlist | 463eba5, r13, `make signoff` |
-| SLVT share | at most 25% of cells | 0.9% (917 of 104,543) on the final database | 463eba5, r13, `make signoff` |
-| four-state reset check | no unknown control output | passes (4,582 samples, 0 unknown) | 463eba5, r13, `make signoff` |
-| trunk arrival spread at the eight gates | 30 ps | 8.6 ps at SS and 8.3 ps at FF on the final database and its SPEF (r12 [excerpt](runs/r12-trunk-report.txt): 10.5 and 9.7 ps) | 463eba5, r13, `make signoff` |
-| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 347.5 ps at SS (2.5 ps to spare), links at most 218.3 ps, clk_ctl 370.3 ps, on the final database and its SPEF | 463eba5, r13, `make signoff` |
-| skew per domain | 80 ps | clk_core 35.8 ps, clk_ctl 40.4 ps, links at most 66.5 ps at SS, on the final database and its SPEF | 463eba5, r13, `make signoff` |
-| clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | 463eba5, r13 |
-| setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations | 463eba5, r13 |
-| setup and hold after global route and repair | no negative slack | worst setup +40.0 ps at SS (40 ps margin), hold +10.3 ps at FF, overflow 0, 961,908 um of wire | 463eba5, r13 |
-| detailed route | no marker | 0 violations (1 h 51 min at 14 threads, 40.2 GB peak); the ECO stage's two rounds rerouted 2 and 186 nets with 0 violations, in 1 h 50 min | 463eba5, r13 |
-| setup and hold, routed and extracted (own extraction) | no negative slack | functional setup +9.9 ps at SS, hold +3.6 ps, 45 slew pins on two nets (one buffer added, the worst net left, see the sign-off row); shift-mode hold -32.0 ps, repaired by the ECO stage with 93 hold buffers | 463eba5, r13 |
-| setup and hold in sign-off, every mode and corner | no negative slack | passes (39 of 39 items): worst setup +9.9 ps at SS, worst hold +4.7 ps (shift mode, FF); r12: +21.0 and +5.4 ps | 463eba5, r13 sign-off run |
-| slew, capacitance and port buffers in sign-off | Liberty's limits; 60 ps on clock pins at TT | **electrical fails: 36 pins at FF up to 353.9 ps against 320 ps, all loads of one net**; **clock slew at TT 64.2 ps on 8 register clock pins of one `g_link[2]` leaf**; the r12 `clk_ctl` leaf (67.9 ps) is split and passes; both open | 463eba5, r13 sign-off run |
-| static IR drop | 2% per rail | 1.51% on VDD and 1.76% on VSS at 146.4 mW (r10: 3.04% and 3.38%) | 463eba5, r13 sign-off run |
-| DRC and LVS | no error beyond a stock block's | both pass | 463eba5, r13 sign-off run |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes | all written from the r13 final database; `make compare-views` passes: LEF pins equal to the database (2,807), Liberty setup and hold equal and clock-to-output within 4.3 ps at SS, TT and FF | 463eba5, r13 |
-| sign-off | `SIGNOFF PASS` | **SIGNOFF FAIL** on r13 from `make signoff` on an empty build folder: 26 checks pass, exceptions among them; **clocks** and **electrical** fail on the two slews above (r12: clocks and exceptions failed) | 463eba5, r13 sign-off run, `runs/signoff.csv` |
+| starting utilization | 46% | 45.9% of cells and macros at floorplan, 48.5% placed, 53% on the final database (18,523 um2) | 38a2018, r14, `make check-floorplan` |
+| band utilization | at most about 55% | south 39.7%, macro row 10.6%, north 48.2% (placed) | 38a2018, r14, `make check-floorplan` |
+| scan chains | one domain each, at most 1,200 flops, 16 ports | 16 chains, longest 1,038; shift simulation passed every chain (1,520 shift cycles) on the final netlist | 38a2018, r14, `make signoff` |
+| SLVT share | at most 25% of cells | 0.9% (918 of 104,554) on the final database | 38a2018, r14, `make signoff` |
+| four-state reset check | no unknown control output | passes (4,582 samples, 0 unknown) | 38a2018, r14, `make signoff` |
+| trunk arrival spread at the eight gates | 30 ps | 8.6 ps at SS and 8.3 ps at FF on the final database and its SPEF ([excerpt](runs/r14-trunk-report.txt)) | 38a2018, r14, `make signoff` |
+| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 347.4 ps at SS (2.6 ps to spare), links at most 218.6 ps, clk_ctl 370.3 ps, on the final database and its SPEF | 38a2018, r14, `make signoff` |
+| skew per domain | 80 ps | clk_core 35.9 ps, clk_ctl 40.4 ps, links at most 66.5 ps at SS (70.4 ps at FF), on the final database and its SPEF | 38a2018, r14, `make signoff` |
+| clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | 38a2018, r14 |
+| setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations | 463eba5, r13 (stage kept in r14) |
+| setup and hold after global route and repair | no negative slack | worst setup +40.0 ps at SS (40 ps margin), hold +10.3 ps at FF, overflow 0, 961,908 um of wire | 463eba5, r13 (stage kept in r14) |
+| detailed route | no marker | 0 violations (1 h 51 min at 14 threads, 40.2 GB peak); the ECO stage routed the changes of both its rounds (203 nets) in one detailed route with 0 violations (42 min), and took 63 min in all (r13: 1 h 50 min) | 463eba5, r13; 38a2018, r14 |
+| setup and hold, routed and extracted (own extraction) | no negative slack | functional setup +9.9 ps at SS, hold +3.6 ps; 45 slew pins on two nets, whose loads the ECO stage split into 9 parts; 8 register clock pins over 57 ps at TT, moved to a new leaf buffer; shift-mode hold -32.4 ps, repaired with 95 hold buffers | 38a2018, r14 |
+| setup and hold in sign-off, every mode and corner | no negative slack | passes (39 of 39 items): worst setup +9.8 ps at SS, worst hold +4.9 ps (shift mode, FF), functional hold +7.2 ps at FF | 38a2018, r14 sign-off run |
+| slew, capacitance and port buffers in sign-off | Liberty's limits; 60 ps on clock pins at TT | pass: worst data slew 282 ps at SS against 320 ps, worst register clock slew 43.8 ps at TT against 60 ps (r13: 353.9 ps and 64.2 ps, both failed) | 38a2018, r14 sign-off run |
+| static IR drop | 2% per rail | 1.51% on VDD and 1.76% on VSS at 146.4 mW (r10: 3.04% and 3.38%) | 38a2018, r14 sign-off run |
+| DRC and LVS | no error beyond a stock block's | both pass | 38a2018, r14 sign-off run |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes | all written from the r14 final database, each Liberty corner in a session of its own; `make compare-views` passes: LEF pins equal to the database (2,807), Liberty setup and hold equal and clock to output within 4.3 ps at SS, 3.1 ps at TT and 2.5 ps at FF | 38a2018, r14 |
+| sign-off | `SIGNOFF PASS` | **SIGNOFF PASS**, 28 checks pass, 6 not applicable with their reasons; `signoff/pending` holds no row; `make signoff` ended `7 passed, 0 failed` | 38a2018, r14 sign-off run, `runs/signoff.csv` |
 
-What is closed: the specification and review table, the Murphi models, the reference model, the
-full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met and the directed
-interface cases, mutants and coverage (in CI), the constraints of both modes and their
-written reasons, the flow from synthesis to GDS from committed files, rebuilt from an empty
-build folder by `make signoff` in r13 with its ECO stage, every clock target of the trunk
-report at SS on the final database and its SPEF, functional and shift-mode slack, static
-drop, DRC and LVS in the r13 sign-off run, the hand-off views of r13 and their check, and the
-project's own checks with their self-tests on broken inputs.
+What is closed: the specification and review table, the Murphi models, the reference model,
+the full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met and the
+directed interface cases, mutants and coverage (in CI), the constraints of both modes and
+their written reasons, the flow from synthesis to GDS from committed files with its ECO
+stage, the sign-off (SIGNOFF PASS in r14, with every clock target of the trunk report met at
+SS and FF on the final database and its SPEF), the hand-off views of r14 and their
+comparison with the database, and the project's own checks with their self-tests on broken
+inputs.
 
-What is open: the sign-off itself, so there is no release 1.0. The r13 sign-off run failed
-two checks, both listed in `signoff/pending`. **electrical**: one net inside the block, a
-BUFx24 driving 91 inputs with 35.9 fF of wire, reads up to 353.9 ps of slew against 320 ps.
-The ECO stage's slew repair ran without parasitics and left it. **clocks**: eight register
-clock pins of one `g_link[2]` read leaf read 64.2 ps at TT against 60 ps. The r12 `clk_ctl`
-leaf is split by the clock-tree stage and passes; the cause of the new leaf has not been
-read yet. The `clk_core` insertion (347.5 ps at SS) leaves 2.5 ps to its 350 ps limit. The ECO stage took
-1 h 50 min against an aim of about 30 minutes, because each of its two rounds runs the
-router's full passes (64 minutes for one buffer). The shift-mode repair adds 7,466 hold
-buffers, most of them on short scan hops within its 20 ps margin; this is listed as a
-weakness. The cell count is far above the plan's estimate at every output-queue depth; the
-design was neither padded nor cut. CI took 1,631 s in the CI run of commit 6e39d19 (1,264 s
-at commit 236d48a with the same steps overlapped; 1,816 s before the overlap), against an aim
-of 20 minutes (1,200 s): 431 s over. The flow from synthesis through placement, whose
-database every later CI step reads, took 22 minutes on the build machine in run r13.
+How r14 was built: `make signoff` ran at commit 38a2018 in the build folder of run r13, which
+`make signoff` had built from an empty folder at commit 463eba5. Only the ECO stage's script
+and make rule changed between the two, so the stages up to the detailed route were kept by
+their content hashes, and the ECO stage, the final database, the GDS, the sign-off command
+and the own checks ran again. A rebuild of every stage from an empty folder at 38a2018 has not
+been run; it would repeat r13's stages, whose inputs are the same.
+
+What is open, and the known weaknesses:
+
+- The `clk_core` insertion is 347.4 ps at SS against 350 ps, so any change to the tree or
+  the ECO stage's clock splits can break it. The r14 leaf buffer moved the latest
+  `g_link[2]` read leaf from 331.9 to 338.1 ps.
+- Hold margins in sign-off are small (+4.9 ps in shift mode, +7.2 ps functional). Keep
+  margin at your level, as the integration notes say.
+- The mutant draw of r14 left three control survivors: a stuck `lnk_reset & flush_seen`
+  term of a link's flush completion, and two clock-gate enables held open. The last two
+  change power only and are not visible at the ports. The first was probed with five
+  link-reset scenarios on every link (a throwaway directed case, not committed): its only
+  effect at the ports is that a link's first credit after its reset can come one link
+  cycle earlier (14 instead of 15 link cycles after the release), and the interface document gives that
+  credit a latest time but no earliest. No test of a documented rule can therefore catch
+  it, and it stays a survivor. This rests on those runs and on reasoning, not on a proof.
+- The shift-mode repair adds 7,466 hold buffers at the clock-tree stage, most of them on
+  short scan hops within its 20 ps margin.
+- The cell count is far above the plan's estimate at every output-queue depth; the design
+  was neither padded nor cut.
+- CI took 1,296 s in the CI run of commit 2190641 (1,631 s at 6e39d19), against an aim of
+  20 minutes (1,200 s): 96 s over. The flow from synthesis through placement, whose database
+  every later CI step reads, took 22 minutes on the build machine in run r13.
 
 ## Tools
 
@@ -119,7 +138,7 @@ report are collected, and a summary table gives each step's verdict and time.
 | command | result |
 |---|---|
 | `make synth floorplan pdn scan place` | the stages through global placement, a database under `build/flow/results/` after each |
-| `make stitch cts route eco finish gds` | scan stitching, the clock trunk and trees, the balanced scan clock with the shift-mode hold and slew repair, routing, the timing and slew ECO on the routed database (a functional round, then a shift-mode round, rerouting only the nets that changed), the final database with the thickened M8 and M9 mesh, and the GDS |
+| `make stitch cts route eco finish gds` | scan stitching, the clock trunk and trees, the balanced scan clock with the shift-mode hold and slew repair, routing, the timing and slew ECO on the routed database (one extraction, a functional round with the clock-leaf and load splits, a shift-mode hold round, and one detailed route of the nets that changed), the final database with the thickened M8 and M9 mesh, and the GDS |
 | `make ci-flow` | synthesis through global placement with the constraint, macro and supply checks |
 | `make check-floorplan trunk-report scan-shift xcheck check-slvt` | the project's own checks (floorplan and scan targets, clock targets at SS and FF, scan shift through every chain of the final netlist, four-state simulation, SLVT share) |
 | `make compare-views` | the LEF view against the database's pins, and each Liberty view against the block's own timing at its corner |
