@@ -188,8 +188,9 @@ are kept in the run records.
      - high
      - The link leaves its reset extension only when it has seen flush done and its
        copy of every read pointer equals the queue's committed pointer. Fixed.
-     - ``model/credits.m``, run reset_link. The model's scenario is not run on the
-       block yet.
+     - ``model/credits.m``, run reset_link, and the testbench run
+       link_reset_after_tail. In RTL simulation the read-pointer copies never trail
+       flush done, so only the model shows the fault.
    * - DR-22
      - The host sends a one-flit packet in the link cycle before ``rst_core_n`` is
        asserted for one core cycle. The ingress sees the hold through a synchronizer,

@@ -691,7 +691,7 @@ written from the *Reedmace-XBAR interface*, as is the Python reference model
 (``model/reference.py``) that gives the expected packet and cycle behaviour and the hash
 vectors. The testbench runs in Verilator, each run selected with ``+test=NAME``. The sign-off
 bench holds the first twelve runs below, which is the most that the sign-off command
-accepts, and they take under 40 s together. The six directed interface cases after them
+accepts, and they take under 40 s together. The seven directed interface cases after them
 run in ``make test`` and in CI. Each run has a watchdog, checks ``ctl_phase`` in
 every core cycle, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
@@ -758,6 +758,10 @@ every core cycle, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last lin
    * - ctl_reset_in_traffic
      - ``rst_ctl_n`` with a HASH_SEL write response and a read outstanding, an access
        in the first cycle after release, and steering by the written HASH_SEL after
+   * - link_reset_after_tail
+     - Each ``rst_lnki_n`` in the first, second and third link cycle after two
+       one-flit packets for a vault with an empty pool. Both are dropped, and the host
+       fills the empty queue with exactly the 16 credits it gets back.
 
 Only the workload run prints ``line_rate_permille`` and only the latency run prints
 ``idle_latency_cycles``.

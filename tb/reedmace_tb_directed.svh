@@ -1,7 +1,8 @@
 // Directed runs where requests meet
 
-  string directed_runs [6] = '{"two_links_one_vault", "credit_with_match", "write_in_traffic",
-                               "link_reset_in_traffic", "core_reset_in_traffic", "ctl_reset_in_traffic"};
+  string directed_runs [7] = '{"two_links_one_vault", "credit_with_match", "write_in_traffic",
+                               "link_reset_in_traffic", "core_reset_in_traffic", "ctl_reset_in_traffic",
+                               "link_reset_after_tail"};
 
   // Background traffic
   bit      background_on;
@@ -696,5 +697,58 @@
     for (int vault = 0; vault < 3; vault++) count_with_credits_held(5 * vault, vault, 22, 20, "after the control reset");
     for (int vault = 0; vault < 3; vault++) vault_keep[5 * vault] = 0;
     wait_delivered(2000);
+    drain_and_check();
+  endtask
+
+  // Link reset just after two tails
+
+  task automatic run_link_reset_after_tail();
+    localparam int HELD = 0;
+    set_all_vault_delays(1, 6);
+    for (int link = 0; link < link_total; link++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        int pair [$];
+        int refill [$];
+        wait_credits_returned(3000);
+
+        // Two one-flit packets behind an empty pool, so that both are still queued at the reset
+        empty_pool(HELD, (link + 1) % LINKS);
+        pair.push_back(queue_packet(link, HELD, 1));
+        pair.push_back(queue_packet(link, HELD, 1));
+
+        // Find the link cycle that carries the second tail
+        do begin
+          link_edge(link);
+          #(LINK_DRIVE);
+        end while (packets[pair[1]].state != EXPECTED);
+        repeat (delay) link_edge(link);
+
+        // Reset the link and have the host refill the queue at its first credits
+        fork
+          pulse_link_reset(link, 8, 0);
+          begin
+            wait (!rst_lnk_n[link]);
+            #(RESET_DRIVE / 10);
+            foreach (pair[index]) packets[pair[index]].state = DROPPED;
+            for (int count = 0; count < WINDOW; count++) refill.push_back(queue_packet(link, HELD, 1));
+          end
+        join
+        note($sformatf("rst_lnk%0d_n asserted in link cycle %0d after the second tail", link, delay + 1));
+
+        // The window must be exactly the empty queue, so the host sends 16 flits and then waits
+        wait_link_idle(link, 600);
+        core_cycles(40);
+        if (host_credits[link] != 0) begin
+          fail($sformatf("link %0d returned %0d credits over a full queue for vault %0d", link, host_credits[link], HELD));
+        end
+
+        // Release the vault, then only the refill may arrive
+        vault_keep[HELD] = 0;
+        wait_packets(refill, 2000, $sformatf("link %0d refill of vault %0d", link, HELD));
+        reg_check(LINK_ERROR, link_error_model);
+        wait_full_windows(300);
+        note($sformatf("link %0d: both packets dropped, %0d sent at the first credits delivered, window full again", link, WINDOW));
+      end
+    end
     drain_and_check();
   endtask

@@ -2488,6 +2488,7 @@ module reedmace_xbar_tb;
       "link_reset_in_traffic": run_link_reset_in_traffic();
       "core_reset_in_traffic": run_core_reset_in_traffic();
       "ctl_reset_in_traffic": run_ctl_reset_in_traffic();
+      "link_reset_after_tail": run_link_reset_after_tail();
       default: ;
     endcase
     if (test_name inside {directed_runs}) run_finished = 1;

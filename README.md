@@ -36,7 +36,7 @@ change, and every later commit changes only the flow, the checks and the documen
 | idle latency, link port to vault port | at most 16 core cycles | 12 core cycles | 203828a, r02; again in the r10 sign-off run |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 in the r14 sign-off run (r02: 30 of 30 and 18 of 20, seed 2: 27 and 17); three control survivors listed below | 38a2018, r14; 3adba25, r02 |
 | coverage | 90% of lines and branches | lines 100%, branches 100% with the one listed exclusion (r02: 99.4% of branches without it) | 38a2018, r14 sign-off run; in CI |
-| directed interface cases | each meeting of requests has an outcome in the interface document and a run | 6 of 6 pass in `make test` (18 runs with the bench); outside the sign-off bench, which accepts at most twelve runs (a sign-off run with 18 failed its design check on that count) | 8750454; r12 sign-off attempt |
+| directed interface cases | each meeting of requests has an outcome in the interface document and a run | 7 of 7 pass in `make test` (19 runs with the bench); outside the sign-off bench, which accepts at most twelve runs (a sign-off run with 18 failed its design check on that count) | 8750454; r12 sign-off attempt |
 | cells at synthesis | about 50,000 (estimate), 100,000 ceiling | 93,368 at `OQ_DEPTH` 1, **far above the estimate** | 203828a, [r01](runs/r01-oq-depth.rst) |
 | `OQ_DEPTH` | 1 to 3, nearest 50,000 cells | 1 | r01 |
 | outline, and the die-area goal | 2:1, vault edge long; at most 35,900 um2 | die 266.436 x 134.730 um (35,897 um2), core 263.736 x 132.030 um, now fixed in the floorplan script | 8f93e46; fb98c86, r11 |
@@ -124,8 +124,8 @@ make test
 ```
 
 It builds the testbench in Verilator and runs the twelve runs of the sign-off bench and
-the six directed interface cases (two links to one vault, a credit at a match, register
-writes in traffic, and each reset in mid-traffic), runs the reference model's self-test, and ends with a line
+the seven directed interface cases (two links to one vault, a credit at a match, register
+writes in traffic, each reset in mid-traffic, and a link reset just after two tails), runs the reference model's self-test, and ends with a line
 `N passed, M failed`. CI (`.ci/run`) starts the flow through global placement, this test
 command, and `signoff run signoff/reedmace_xbar.toml --only` with lock, design and bench,
 with coverage, and with mutants, each in a folder of its own, side by side. Once the placed
