@@ -36,7 +36,7 @@ change, and every later commit changes only the flow, the checks and the documen
 | idle latency, link port to vault port | at most 16 core cycles | 12 core cycles | 203828a, r02; again in the r10 sign-off run |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 in the r14 sign-off run (r02: 30 of 30 and 18 of 20, seed 2: 27 and 17); three control survivors listed below | 38a2018, r14; 3adba25, r02 |
 | coverage | 90% of lines and branches | lines 100%, branches 100% with the one listed exclusion (r02: 99.4% of branches without it) | 38a2018, r14 sign-off run; in CI |
-| directed interface cases | each meeting of requests has an outcome in the interface document and a run | 7 of 7 pass in `make test` (19 runs with the bench); outside the sign-off bench, which accepts at most twelve runs (a sign-off run with 18 failed its design check on that count) | 8750454; r12 sign-off attempt |
+| directed interface cases | each meeting of requests has an outcome in the interface document and a run | 7 of 7 pass in `make test` (19 testbench runs with the bench, and 39 reference-model checks: `58 passed, 0 failed`); outside the sign-off bench, which accepts at most twelve runs (a sign-off run with 18 failed its design check on that count). The seventh, `link_reset_after_tail`, runs the scenario of review row DR-21 on the block, but it also passes with the read-pointer wait removed, because in RTL simulation the read-pointer copies never trail flush done | 97d2cd6; r12 sign-off attempt |
 | cells at synthesis | about 50,000 (estimate), 100,000 ceiling | 93,368 at `OQ_DEPTH` 1, **far above the estimate** | 203828a, [r01](runs/r01-oq-depth.rst) |
 | `OQ_DEPTH` | 1 to 3, nearest 50,000 cells | 1 | r01 |
 | outline, and the die-area goal | 2:1, vault edge long; at most 35,900 um2 | die 266.436 x 134.730 um (35,897 um2), core 263.736 x 132.030 um, now fixed in the floorplan script | 8f93e46; fb98c86, r11 |
