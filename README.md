@@ -88,9 +88,12 @@ What is open, and the known weaknesses:
   change power only and are not visible at the ports. The first was probed with five
   link-reset scenarios on every link (a throwaway directed case, not committed): its only
   effect at the ports is that a link's first credit after its reset can come one link
-  cycle earlier (14 instead of 15 link cycles after the release), and the interface document gives that
-  credit a latest time but no earliest. No test of a documented rule can therefore catch
+  cycle earlier (14 instead of 15 link cycles after the release), and the interface
+  document gives that credit a latest time but no earliest. No test of a documented rule can therefore catch
   it, and it stays a survivor. This rests on those runs and on reasoning, not on a proof.
+- The ECO stage took 63 minutes in r14, against an aim of about 30. Its one detailed route
+  took 42 minutes for 203 nets, because the router's first two passes cover the whole
+  block however few nets changed.
 - The shift-mode repair adds 7,466 hold buffers at the clock-tree stage, most of them on
   short scan hops within its 20 ps margin.
 - The cell count is far above the plan's estimate at every output-queue depth; the design
