@@ -361,7 +361,7 @@ shares its capture flop with paths inside ``clk_core``.
 
 The ECO stage extracts the routed database once. Its functional round repairs slew,
 setup and hold on that extraction, and its shift round repairs shift-mode hold on the
-result; the changes of both rounds are then routed in one detailed route, because the
+result. The changes of both rounds are then routed in one detailed route, because the
 router's first passes cover the whole block however few nets changed (run r13: 64
 minutes for one buffer). A net whose loads the extraction reads over the slew limit is
 cut in halves at the median of its longer side until each part has at most 24 loads

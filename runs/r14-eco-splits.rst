@@ -7,7 +7,7 @@ stage up to the detailed route was kept by its content hash: its inputs are thos
 r13, which was built from an empty build folder. The ECO stage, the final database, the
 GDS, the sign-off command with ``--record`` and the project's own checks ran again.
 The views were then written again and compared with the database. The documents and
-the sign-off figures were committed afterwards (ea5e771 and later); none of those
+the sign-off figures were committed afterwards (ea5e771 and later), and none of those
 commits touches a stage's inputs.
 
 Causes
@@ -28,7 +28,7 @@ wire, as in r12's ``clk_ctl`` leaf. The leaf spans about 50 um (width plus heigh
 under the tree stage's 85 um split threshold, and its placement estimate was 50.9 ps.
 
 **Electrical.** As recorded in r13: ``net7033``, one BUFx24 driving the ``A2`` inputs
-of 91 AO221 cells over 35 x 16 um with 35.9 fF of routed wire, read 354 ps at FF; the
+of 91 AO221 cells over 35 x 16 um with 35.9 fF of routed wire, read 354 ps at FF. The
 stock slew repair of the ECO stage works from placement estimates and did not see it.
 
 Fix
@@ -43,22 +43,22 @@ The ECO stage (``flow/eco.tcl``) now runs five steps on the routed database:
    * - step
      - what it does
    * - extract
-     - writes ``7_route.spef``, the one extraction that both repair rounds read
+     - Writes ``7_route.spef``, the one extraction that both repair rounds read.
    * - clock
-     - times the routed database at TT on that extraction and lists each register clock
-       pin over 57 ps, 3 ps under the limit
+     - Times the routed database at TT on that extraction and lists each register clock
+       pin over 57 ps, 3 ps under the limit.
    * - repair, func
-     - moves the listed pins of each leaf to a new BUFx12f at their centroid; cuts each
+     - Moves the listed pins of each leaf to a new BUFx12f at their centroid. Cuts each
        net with a load over the slew limit on the extraction in halves at the median of
        its longer side until each part has at most 24 loads within 25 um, with a BUFx6f
-       at each part's centroid; then the stock slew, setup and hold repairs; legalizes
+       at each part's centroid. Runs the stock slew, setup and hold repairs, legalizes
        the new cells, reroutes the changed nets globally, and writes ``7_eco_func.odb``
-       without a detailed route
+       without a detailed route.
    * - critical
-     - lists the pins of functional paths within 50 ps of their limit
+     - Lists the pins of functional paths within 50 ps of their limit.
    * - repair, shift
-     - repairs shift-mode hold off those pins, and routes the changes of both rounds in
-       one detailed route
+     - Repairs shift-mode hold off those pins, and routes the changes of both rounds in
+       one detailed route.
 
 The log of the clock step::
 
@@ -88,9 +88,9 @@ ECO stage
      - 8 on 1 leaf
    * - functional changes
      - 1 buffer (stock slew repair), 2 nets
-     - 1 leaf buffer for the 8 clock pins; ``net7033`` (91 loads) cut in 5 parts and
-       ``net7135`` (70 loads) in 4, 10 cells, 13 nets; the stock repairs then found
-       nothing
+     - 1 leaf buffer for the 8 clock pins, ``net7033`` (91 loads) cut in 5 parts and
+       ``net7135`` (70 loads) in 4, in all 10 cells and 13 nets. The stock repairs then
+       found nothing.
    * - shift round: hold before repair, over SS and FF
      - -32.0 ps
      - -32.4 ps (functional changes without parasitics)
@@ -110,7 +110,7 @@ ECO stage
 
 The shift round reads the routed extraction, so the nets that the functional round
 changed are timed there with their old parasitics, and its new nets without any. That
-round's count of 0 slew violations comes from those readings; sign-off's extraction of
+round's count of 0 slew violations comes from those readings. Sign-off's extraction of
 the final database is what shows the slew closed.
 
 Sign-off run
@@ -147,7 +147,7 @@ Sign-off run
      - +9.8 ps, ``g_link[1].u_read.u_flush_sync.q`` to ``u_allocator.head_length[80]``
    * - hold, worst (shift mode, FF)
      - +4.7 ps
-     - +4.9 ps; functional mode at FF +7.2 ps
+     - +4.9 ps, and +7.2 ps in functional mode at FF
    * - static drop, VDD and VSS
      - 1.51%, 1.76% at 146.4 mW
      - 1.51%, 1.76% at 146.4 mW
@@ -170,7 +170,7 @@ after the reset, one link cycle earlier (14 against 15 link cycles with 16 packe
 queued, 23 against 24 inside a core reset). The interface document bounds that credit
 from above only, so no test of a documented rule can catch the mutant: the link's
 read-pointer wait already covers the flush, and flush done follows the last read-pointer
-step by about one link cycle. All three stay listed as weaknesses; the first rests on
+step by about one link cycle. All three stay listed as weaknesses. The first rests on
 those runs and on reasoning, not on a proof.
 
 Own checks
@@ -183,9 +183,9 @@ Own checks
    * - check
      - r14
    * - trunk report, SS
-     - spread 8.6 ps; ``clk_core`` insertion 347.4 ps (2.6 ps to its 350 ps limit),
-       skew 35.9 ps; ``clk_ctl`` 370.3 ps, skew 40.4 ps; links at most 218.6 ps, skew
-       at most 66.5 ps; gated share 67.3%; every gate enable met. The ``g_link[2]`` read
+     - Spread 8.6 ps. ``clk_core`` insertion 347.4 ps (2.6 ps to its 350 ps limit) and
+       skew 35.9 ps, ``clk_ctl`` 370.3 ps and 40.4 ps, links at most 218.6 ps and
+       66.5 ps. Gated share 67.3%, and every gate enable met. The ``g_link[2]`` read
        group's latest leaf went from 331.9 ps (r13) to 338.1 ps, the cost of the new leaf
        buffer
    * - trunk report, FF
@@ -213,7 +213,7 @@ Not run
 No stage before the ECO stage ran again in r14, and no build of 38a2018 from an empty
 folder was made. The ECO stage's split steps were first tried on the r13 routed database
 in a scratch folder, up to the start of the shift round's detailed route, which was then
-stopped; that trial gave the same counts as r14.
+stopped. That trial gave the same counts as r14.
 
 Release run
 -----------
