@@ -207,11 +207,39 @@ Own checks
 ``make signoff`` ended with ``7 passed, 0 failed``. The trunk report's excerpt is in
 ``runs/r14-trunk-report.txt``.
 
+Rebuild from an empty folder (r15)
+----------------------------------
+
+``make route`` ran at commit 246dd37, whose stage inputs equal those of 38a2018, in an
+empty build folder. Each database it wrote had the same MD5 sum as r13's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - database
+     - MD5 in r13 and r15
+   * - ``1_synth.v`` (93,384 cells)
+     - byte for byte equal (``cmp``)
+   * - ``5_stitch.odb``
+     - 435df998721b52bbfabad81974ea03c6
+   * - ``6_1_cts.odb``
+     - c92d6bfb2202ccd59fd1e3def06a6a0d
+   * - ``6_cts.odb``
+     - aef6ccbcdc91379c8e17c3627e3624dd
+   * - ``7_1_grt.odb``
+     - 8de469d97e1ce59b5ee373e820930c5b
+   * - ``7_2_repair.odb``
+     - 89571f4694bab12731433efd45eded26
+
+The scan chain list was equal too. The detailed route of r15 was stopped unfinished at
+the end of the session.
+
 Not run
 -------
 
-No stage before the ECO stage ran again in r14, and no build of 38a2018 from an empty
-folder was made. The ECO stage's split steps were first tried on the r13 routed database
+No stage before the ECO stage ran again in r14, and no stage after global route has been
+rebuilt from an empty folder at this flow. The ECO stage's split steps were first tried on the r13 routed database
 in a scratch folder, up to the start of the shift round's detailed route, which was then
 stopped. That trial gave the same counts as r14.
 

@@ -178,3 +178,14 @@ produce the figure.
      - 0 router violations
      - 18,523
      - *Slew splits in the ECO stage, one detailed route, SIGNOFF PASS*
+   * - r15
+     - 246dd37
+     - ``make route`` from an empty build folder, to global-route repair (detailed route
+       stopped unfinished); every database equal to r13's by MD5
+     - +40.0 after global-route repair
+     - ``-``
+     - +10.3 (FF, global route)
+     - 0
+     - ``-``
+     - ``-``
+     - *Slew splits in the ECO stage, one detailed route, SIGNOFF PASS* (section on r15)

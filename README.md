@@ -73,8 +73,11 @@ How r14 was built: `make signoff` ran at commit 38a2018 in the build folder of r
 `make signoff` had built from an empty folder at commit 463eba5. Only the ECO stage's script
 and make rule changed between the two, so the stages up to the detailed route were kept by
 their content hashes, and the ECO stage, the final database, the GDS, the sign-off command
-and the own checks ran again. A rebuild of every stage from an empty folder at 38a2018 has not
-been run; it would repeat r13's stages, whose inputs are the same.
+and the own checks ran again. A rebuild from an empty folder at commit 246dd37 (run r15, whose
+stage inputs equal those of 38a2018) wrote databases byte for byte equal to r13's at
+synthesis, placement, stitching, both tree steps, global route and its repair. Its detailed
+route was stopped unfinished at the end of the session, so no stage after global route has
+been rebuilt from an empty folder at this flow.
 
 What is open, and the known weaknesses:
 
