@@ -9,8 +9,9 @@ makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
 ``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
 interface*.
 
-The block is signed off. The sign-off run on the final database of run r14 gave SIGNOFF
-PASS, and every figure below comes from run r14 unless another run is named.
+The block is signed off and delivered as release 1.0. The sign-off run on the final
+database of run r14 gave SIGNOFF PASS, and every figure below comes from run r14 unless
+another run is named.
 
 
 Pins
