@@ -68,7 +68,7 @@ set clock_tree_built 1
 # whose route reaches some registers through a long detour on M2 and M3
 # misses it there (r13: 8 registers of a g_link[2] read leaf, 64.2 ps),
 # though the tree stage's estimate was within it. Pins over clock_slew_limit
-# are written with their net and location for the functional round.
+# are written with their net and slew for the functional round.
 set clock_slew_limit 57.0
 set clock_file $build/7_route_clock.txt
 if {$step eq "clock"} {

@@ -23,7 +23,7 @@ The block is **signed off**: `make signoff` in run r14 (commit 38a2018) gave
 **Release 1.0** is commit ea5e771: `signoff run signoff/reedmace_xbar.toml --release` on
 its tree and the r14 build gave `SIGNOFF PASS reedmace_xbar: 29 passed`, with every main
 figure within its bar of `runs/signoff.csv` (record, 17 of 17). The commits after it change
-only documents and the testbench's directed cases.
+only documents, the testbench's directed cases and one comment of the ECO script.
 Each figure names the commit and the run that gave it. The runs are recorded under
 [runs/](runs/runs.rst), and the sign-off run's figures are in `runs/signoff.csv`.
 
