@@ -102,8 +102,11 @@ What is open, and the known weaknesses:
 - The cell count is far above the plan's estimate at every output-queue depth; the design
   was neither padded nor cut.
 - CI took 1,296 s in the CI run of commit 2190641 (1,631 s at 6e39d19), against an aim of
-  20 minutes (1,200 s): 96 s over. The flow from synthesis through placement, whose database
-  every later CI step reads, took 22 minutes on the build machine in run r13.
+  20 minutes (1,200 s): 96 s over. On the build machine, `.ci/run` at commit 2502600 took
+  1,541 s: the flow through placement 1,285 s, then the early sign-off run on the placed
+  database 256 s. That run cannot start sooner, because on the unplaced database its
+  placement check judges one item of two, and the function checks end within the flow's
+  time (mutants 563 s).
 
 ## Tools
 
