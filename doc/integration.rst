@@ -308,10 +308,41 @@ derate in both modes, and the figures below, which include the macros, are estim
      - The link and read-side trees drive the macros' clock pins, whose load comes
        from the typical view.
    * - power (146.4 mW) and static drop (run r14)
-     - Each macro is counted at 2.5 mW, not from its view.
+     - Each macro is counted at the power of its typical view at the workload
+       (4.39 mW in r14) plus the specification's 2.5 mW for each macro.
 
 No data arc of a Liberty view passes through a macro, because every port is registered
 at its pin.
+
+Sign-off's power figure of run r14 splits as follows. The 16 macros count 6.89 mW
+each, which is their view's 4.39 mW at the workload and the 2.5 mW added to every
+macro. The static drop was judged at the whole 146.4 mW, and so at the higher figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part (run r14)
+     - power (mW)
+     - share
+   * - 16 VOQ macros
+     - 110.2
+     - 75%
+   * - clock network
+     - 9.7
+     - 7%
+   * - sequential cells
+     - 16.0
+     - 11%
+   * - combinational cells
+     - 10.5
+     - 7%
+   * - leakage, within the three rows above
+     - 2.2
+     - 
+   * - total
+     - 146.4
+     - 100%
 
 
 Open items

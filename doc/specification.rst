@@ -677,7 +677,9 @@ delay-driven mapping, and most of the rest are the allocator's 64 head-length lo
 the queue occupancy logic of each ingress and the crossbar multiplexers. An area-driven
 mapping of the same RTL gave 58,570 cells. The registered request state and pool flags
 came after this run. The synthesis of the frozen RTL at ``OQ_DEPTH`` = 1 in run r13
-(commit 463eba5) gave 93,384 cells and 15,847 um\ :sup:`2` with the macros.
+(commit 463eba5) gave 93,384 cells and 15,847 um\ :sup:`2` with the macros. That is
+the synthesis report's count, which includes the 16 VOQ macros. Sign-off's figure
+``synth_cells`` counts the standard cells of the same netlist only, 93,368.
 
 LVT is the main flavour. SLVT is used only where a path needs it, mainly the clock
 path, and stays under 25% of cells.
