@@ -90,10 +90,28 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 
+# Find a cell or net by its netlist name
+# The database escapes the brackets of hierarchical names, while a port's bus
+# bit keeps them plain.
+proc find_object {block kind name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set last_index [regsub {\\\[(\d+)\\\]$} $escaped {[\1]}]
+  foreach candidate [list $name $escaped $last_index] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return NULL
+}
+
 # Make the new nets and cells
 set reroute {}
 proc find_or_create_net {block name} {
-  set net [$block findNet $name]
+  set net [find_object $block Net $name]
+  if {$net eq "NULL" && ![string match eco1_* $name]} {
+    error "eco1: no net $name in the start database"
+  }
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
     $net setSigType SIGNAL
@@ -115,26 +133,27 @@ foreach cell $new_cells {
       error "eco1: $master_name has no pin $pin_name"
     }
     $iterm connect $net
-    dict set reroute $net_name $net
+    dict set reroute [$net getName] $net
   }
 }
 
 # Move the load pins to their new nets
 foreach move $moves {
   lassign $move inst_name pin_name old_name new_name
-  set inst [$block findInst $inst_name]
+  set inst [find_object $block Inst $inst_name]
   if {$inst eq "NULL"} {
     error "eco1: no cell $inst_name in the start database"
   }
   set iterm [$inst findITerm $pin_name]
   set old_net [$iterm getNet]
-  if {$old_net eq "NULL" || [$old_net getName] ne $old_name} {
+  if {$old_net eq "NULL" || $old_net ne [find_object $block Net $old_name]} {
     error "eco1: $inst_name/$pin_name is not on $old_name"
   }
   $iterm disconnect
-  $iterm connect [find_or_create_net $block $new_name]
-  dict set reroute $old_name $old_net
-  dict set reroute $new_name [$block findNet $new_name]
+  set new_net [find_or_create_net $block $new_name]
+  $iterm connect $new_net
+  dict set reroute [$old_net getName] $old_net
+  dict set reroute [$new_net getName] $new_net
 }
 
 # Place each new cell at the centre of the pins it joins
@@ -166,8 +185,8 @@ foreach pass {1 2} {
       }
     }
     if {[llength $xs] == 0} continue
-    set x [expr {round(([join $xs +]) / double([llength $xs]))}]
-    set y [expr {round(([join $ys +]) / double([llength $ys]))}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }

@@ -825,8 +825,11 @@ def main():
             break
 
         # Index the start netlist's nets by function
+        # A port's net is taken only where no buffered copy exists, because a
+        # port drives its input buffer alone.
         by_node = {0: "1'b0", 1: "1'b1"}
-        for net, node in old_exact.values.items():
+        ports = old.inputs | old.outputs_set
+        for net, node in sorted(old_exact.values.items(), key=lambda item: item[0] in ports):
             if node is not None and not net.startswith("1'b"):
                 by_node.setdefault(node, net)
         matched = {net: by_node[node] for net, node in new_exact.values.items()
@@ -956,7 +959,9 @@ def main():
             pins_text = " ".join(f"{pin}={net}" for pin, net in sorted(connections.items()))
             handle.write(f"cell {cell_name} {master} {pins_text}\n")
         for name, pin, before, after in reconnected:
-            handle.write(f"move {name} {pin} {before} {after}\n")
+            if not name.startswith(arguments.prefix):
+                handle.write(f"move {name} {pin} {before} {after}\n")
+    reconnected = [move for move in reconnected if not move[0].startswith(arguments.prefix)]
     print(f"find_patch: {len(changed)} registers, {len(added)} cells added, {len(reconnected)} pins moved, "
           f"{len(dead) - dead_before} start gates left without a load")
     print(f"find_patch: the patched netlist matches the changed one at every register and output "

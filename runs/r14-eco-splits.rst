@@ -207,6 +207,50 @@ Own checks
 ``make signoff`` ended with ``7 passed, 0 failed``. The trunk report's excerpt is in
 ``runs/r14-trunk-report.txt``.
 
+Skew of clk_lnk2
+----------------
+
+The trunk report gives ``clk_lnk2`` a skew of 66.5 ps at SS (70.4 ps at FF), against 30.6,
+30.7 and 48.4 ps on the other links. The cause is one net of link 2's own tree. Each link
+tree is built by the tree builder from the link's clock multiplexer, and only the
+``clk_core`` roots are balanced afterwards. In link 2 the level-3 buffer
+``clkbuf_2_2_0`` stands in the macro channel between link 2's last SRAM and link 3's
+first, at (197.1, 36.3) um, and its net ``clknet_2_2_0`` drives 16 leaf buffers along the
+south band from x = 164 to 243 um, the widest quadrant of any link tree. The four far
+leaves (``clkbuf_leaf_28`` to ``clkbuf_leaf_31``) clock 120 of link 2's ingress flops
+(``u_read_sync``, ``commit_slot``, ``speculative_slot``), which placement put 15 to 48 um
+east of link 2's macros. Global route reaches them by leaving the channel to the west,
+dropping to y = 4 to 6 um and running back east, about 106 um of wire to a leaf 57 um
+away. That net's wire delay grows from 45.6 ps on the placement estimate to 64.0 ps on
+global-route parasitics, while the other level-3 nets grow by 2 to 4 ps.
+
+.. list-table:: clk_lnk2 skew at SS, rebuild r16
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - database
+     - earliest sink (ps)
+     - latest sink (ps)
+     - skew (ps)
+   * - after the tree (``6_cts.odb``, placement estimate)
+     - 172.5
+     - 215.1
+     - 42.5
+   * - global route (``7_1_grt.odb``)
+     - 177.6
+     - 240.7
+     - 63.1
+   * - routed and extracted (r14 trunk report)
+     - 152.1
+     - 218.6
+     - 66.5
+
+The figure is the spread over all 1,508 sinks of the tree. Link 2's 135 port registers
+span 14.0 ps on the global route, and the 66.5 ps is inside the 80 ps skew target. Only
+an edit of the tree would change it, such as a separate buffer east of the channel for
+those four leaves or a direct route for ``clknet_2_2_0``. Release 1.1 does not touch the
+tree, so it keeps this figure. The routed arrivals of r16 were not read for this analysis.
+
 Rebuild from an empty folder (r15)
 ----------------------------------
 
@@ -234,6 +278,18 @@ empty build folder. Each database it wrote had the same MD5 sum as r13's:
 
 The scan chain list was equal too. The detailed route of r15 was stopped unfinished at
 the end of the session.
+
+The MD5 sum of ``7_2_repair.odb`` is not stable from run to run. A later rebuild from an
+empty folder at commit 43731ea wrote 159f39964e2941ae9cc6a798ef778064 there, with every
+earlier database equal and every later figure equal. In run r16 (another machine, an
+empty folder) the routing stage first wrote 89571f4694bab12731433efd45eded26, equal to
+r13 and r15. That run was stopped in the detailed route, and the stage ran again on the
+same inputs and wrote 4a3934b2894cbc129f89f18a3297555f. The repair lines of both logs
+(buffers, resized cells, slack, area and overflow) are equal, line for line. The timing
+repair at global route therefore writes a database whose bytes can differ while its
+reports do not, and an MD5 sum there shows only that a run repeated exactly, not that it
+differed in substance. ``7_1_grt.odb`` and every earlier database were equal in all
+these runs.
 
 Not run
 -------
