@@ -819,3 +819,69 @@ The project's scripts cover what the sign-off command does not check:
   keep-outs, pin sides, macro orientation, chains and routing layers).
 
 The design is one flat level, and no flat timing across a hierarchy is needed.
+
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the control registers. A write to INIT_CREDITS with
+``s_axi_wstrb[0]`` at 1 and ``s_axi_wdata[5:0]`` below 5 gets SLVERR and changes no
+bit, because a pool smaller than the longest packet would leave such packets waiting for
+ever. Release 1.0 takes any value. The interface document marks each outcome that
+differs.
+
+1.1 is made as a functional ECO on the 1.0 final database, and 1.0 stays as it is. The
+RTL, testbench and test vectors of 1.0 are locked, and its scripts still build its
+database. The RTL and testbench changes are the patches ``eco/rtl.patch`` and
+``eco/tb.patch``, which ``make eco1-sources`` applies to a copy under ``build/eco1``.
+The RTL patch adds one term, ``credits_below_min``, to the write response and to the
+INIT_CREDITS write enable. The testbench patch checks the rule in the ``registers`` run
+of the sign-off bench and adds the directed case ``init_credits_min`` (0, 4, 5 and 63,
+byte 0 masked, refused writes during traffic, and a refused write as the first access
+after a core reset).
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the 1.0 settings and is the reference for
+equivalence. ABC maps the whole flat netlist afresh, so this netlist differs from
+1.0's in many gates (92,863 against 93,384 cells), though only seven registers change.
+``eco/find_patch.py`` therefore compares functions, not gates:
+
+1. Registers of the 1.0 final netlist and of the new netlist are grouped by equal
+   state, up to inversion, by refining classes on random patterns until every member
+   of a class has the same next state. This matches registers that synthesis named
+   differently or duplicated (``ram_waddr`` and ``write_queue`` bits, unnamed write
+   channel flops). The registers of ``u_ctl_regs`` are paired by name.
+2. The next state of each ``u_ctl_regs`` register is compared exactly, as a reduced
+   ordered decision diagram over the class and port variables. Random patterns cannot
+   do this step, because an INIT_CREDITS write needs 12 address bits at once.
+3. For the changed registers, the finder tries each load pin within six levels of
+   their data inputs against each net of the new netlist within six levels, and keeps
+   the pair that repairs the most registers with the fewest copied gates. The copied
+   gates are those between that net and nets whose function already exists in 1.0. It
+   repeats until every changed register is repaired, and then checks the whole patched
+   netlist against the new one on a second set of patterns.
+
+The finder writes the new cells with their pins and the pins to move. A pin of a port
+is used only where no buffered copy exists, because each port drives one input buffer.
+
+Placing and routing the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/eco1.tcl`` reads the 1.0 final database, adds the cells and moves the pins, and
+places each new cell at the centre of the pins it joins. Every 1.0 cell is locked while
+the new cells are legalized, so that none moves. Fillers under a new cell are taken out,
+the others are put back in place, and the gaps beside the new cells are filled again.
+Only the nets of new cells and moved pins lose their wires and are routed again, first
+globally and then in detail. The result is extracted in a session of its own. The
+functional paths through the patch lie in ``clk_ctl``, whose period is 2.222 ns, so no
+repair is planned for them.
+
+The 1.1 sign-off configuration ``signoff/reedmace_xbar_eco1.toml`` includes the same
+limits and settings as 1.0. Its ``[frozen]`` table keeps the ports, pin shapes and
+order, outline, placement and clock tree of the 1.0 final database. The sign-off
+compare leaves fill cells out, so the 13 fillers taken from under the new cells need no
+entry. Its own goals are no cell moved, at most 40 cells
+added and 100 nets rerouted, and setup and hold slack no worse than 1.0's (run r14)
+less 2 ps.

@@ -38,7 +38,7 @@ SETTINGS_eco1synth := $(DONT_USE)
 $(STAMPS)/eco1synth.hash: $(INPUTS_eco1synth)
 eco1-synth: $(ECO1)/1_synth.v
 
-$(ECO1)/1_synth.v: $(STAMPS)/eco1synth.hash $(ECO1)/design.json
+$(ECO1)/1_synth.v: $(STAMPS)/eco1synth.hash | $(ECO1)/design.json
 	@echo "eco1: synthesize the patched RTL"
 	$(ORFS_ECO1) clean_synth > /dev/null
 	$(ORFS_ECO1) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO1)/rtl/*.sv | LC_ALL=C sort | tr "\n" " ")" synth > $(ECO1)/1_synth.log 2>&1

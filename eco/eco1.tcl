@@ -255,12 +255,16 @@ puts "eco1: [dict size $reroute] nets to route: [dict keys $reroute]"
 global_route -end_incremental -allow_congestion
 
 # Fill the gaps beside the new cells
+# check_placement first reloads the placer's grid from the database. Without
+# it the grid of the last legalization holds, in which the fillers put back
+# are missing, and filler_placement fills the whole core over them.
+check_placement
 set fill_masters {}
 foreach vt {L R SL} {
   foreach size {10 6 4 2 1} { lappend fill_masters DECAPx${size}_ASAP7_75t_$vt }
   lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement -prefix eco1_fill_ $fill_masters
+filler_placement $fill_masters
 check_placement
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

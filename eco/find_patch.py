@@ -888,17 +888,19 @@ def main():
                 fixed = try_points(old_exact, [(name, pin, old_net)], value, remaining, targets)
                 if not fixed:
                     continue
-                score = (fixed, -size)
+                score = (fixed, -size, -leaves_dead(old, old_net, 1))
                 if best is None or score > best[0]:
                     best = (score, net, cone, [(name, pin, old_net)])
         if best is None:
             raise SystemExit("find_patch: no single point repairs a changed register")
 
         # Join every load pin of the same net that the same value also repairs
-        (fixed, negative_size), net, cone, pins = best
+        (fixed, negative_size, negative_dead), net, cone, pins = best
         name, pin, old_net = pins[0]
         for other_name, other_pin in old.loads.get(old_net, []):
             if (other_name, other_pin) == (name, pin):
+                continue
+            if leaves_dead(old, old_net, len(pins) + 1):
                 continue
             trial = try_points(old_exact, pins + [(other_name, other_pin, old_net)],
                                new_exact.values[net], remaining, targets)
@@ -978,6 +980,16 @@ def count_dead(design, prefix):
                 if all(not design.loads.get(pins[pin]) for pin in cell["outputs"] if pin in pins):
                     count += 1
     return count
+
+
+# Whether moving that many load pins off a net leaves its driving gate unread
+def leaves_dead(design, net, moved):
+    source = design.driver.get(net)
+    if not source or not design.is_comb(source[0]):
+        return 0
+    master, pins = design.instances[source[0]]
+    loads = sum(len(design.loads.get(pins[pin], [])) for pin in design.cell(master)["outputs"] if pin in pins)
+    return 1 if loads <= moved else 0
 
 
 # Whether a load pin's cell leads to one of the given data nets

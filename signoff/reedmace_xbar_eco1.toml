@@ -12,13 +12,9 @@ odb = "build/eco1/results/8_final.odb"
 gds = "build/eco1/results/8_final.gds"
 
 # 1.0 stays in place
-# The fillers under the new cells are taken out and the gaps beside them are
-# refilled, so fill cells are left out of the placement compare.
 [frozen]
 start = "build/flow/results/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "DECAP*", "eco1_fill_*"]
-reason = "fill cells carry no function, and those under the new gates must make room for them"
 
 # ECO targets
 [[goal]]
@@ -33,11 +29,59 @@ max = 40
 figure = "nets_rerouted"
 max = 100
 
-# timing no worse than 1.0's (run r14) less 2 ps
+# timing no worse than 1.0's (runs r14 and r16) less 2 ps, for each mode and corner
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.007759
 
 [[goal]]
 figure = "hold_slack_ns"
+min = 0.002862
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.007759
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.260537
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.304694
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 6.119878
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 6.356142
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 6.467334
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.037844
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.019883
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005209
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.020353
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.019883
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
 min = 0.002862
