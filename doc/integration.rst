@@ -13,6 +13,14 @@ The block is signed off and delivered as release 1.0. The sign-off run on the fi
 database of run r14 gave SIGNOFF PASS, and every figure below comes from run r14 unless
 another run is named.
 
+Release 1.1 differs from 1.0 only in one register rule: a write of INIT_CREDITS below 5
+gets SLVERR and changes nothing (see the *Reedmace-XBAR interface*). It is 1.0's layout
+with 10 more cells at the west edge, made by a functional ECO in run r16. Its pins,
+outline, placement of every 1.0 cell and clock tree are those of 1.0, and its sign-off
+figures are within 0.7 ps of slack and 0.002 mW of power of 1.0's. The figures below
+therefore also hold for 1.1, apart from the ``clk_core`` insertion, which is 347.6 ps at
+SS in 1.1. If your software wrote INIT_CREDITS below 5 on 1.0, expect SLVERR on 1.1.
+
 
 Pins
 ----

@@ -881,7 +881,7 @@ repair is planned for them.
 The 1.1 sign-off configuration ``signoff/reedmace_xbar_eco1.toml`` includes the same
 limits and settings as 1.0. Its ``[frozen]`` table keeps the ports, pin shapes and
 order, outline, placement and clock tree of the 1.0 final database. The sign-off
-compare leaves fill cells out, so the 13 fillers taken from under the new cells need no
+compare leaves fill cells out, so the 13 fillers taken from under the new cells (run r16) need no
 entry. Its own goals are no cell moved, at most 40 cells
 added and 100 nets rerouted, and setup and hold slack no worse than 1.0's (run r14)
 less 2 ps.

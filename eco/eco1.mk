@@ -118,7 +118,8 @@ signoff-item-eco1-scan-shift: $(ECO1_RESULTS)/8_final.odb
 	  SCAN_DB=$(ECO1_RESULTS)/8_final.odb SCAN_BUILD=$(ECO1)/scan
 
 # Self-test the patch finder on a scope that leaves out the change
-# The finder must refuse, because the changed registers lie outside it.
+# The finder must refuse, either because changed registers lie outside the
+# scope or because registers that read them then match nothing in 1.0.
 .PHONY: eco1-patch-selftest
 eco1-patch-selftest: $(RESULTS)/8_final.v $(ECO1)/1_synth.v
 	@mkdir -p $(ECO1)/selftest
@@ -127,5 +128,5 @@ eco1-patch-selftest: $(RESULTS)/8_final.v $(ECO1)/1_synth.v
 	    --patch $(ECO1)/selftest/patch.txt > $(ECO1)/selftest/find_patch.log 2>&1; then \
 	  echo "selftest: FAIL, the finder wrote a patch outside its scope"; exit 1; \
 	fi
-	@grep "registers outside u_allocator. change" $(ECO1)/selftest/find_patch.log
+	@grep -E "registers outside u_allocator. change|match no start register" $(ECO1)/selftest/find_patch.log
 	@echo "selftest: PASS, the out-of-scope change was refused"

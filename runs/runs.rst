@@ -189,3 +189,14 @@ produce the figure.
      - ``-``
      - ``-``
      - *Slew splits in the ECO stage, one detailed route, SIGNOFF PASS* (section on r15)
+   * - r16
+     - 43731ea (1.0), e320e6e (1.1)
+     - 1.0 from an empty build folder on a new machine, then the functional ECO of
+       release 1.1 on its final database, and a sign-off run of each
+     - +9.8 (1.0) and +9.9 (1.1) in sign-off
+     - 0 in sign-off
+     - +4.9 (shift mode, FF, sign-off) in both
+     - 0
+     - 0 router violations in both
+     - 18,523
+     - *Rebuild of 1.0 and functional ECO 1 (release 1.1)*
