@@ -234,4 +234,18 @@ Not run
 and ``make eco1``, and the sign-off runs and the own checks ran as the make items that
 ``make signoff`` calls. The four-state check simulates the RTL, the patched RTL for
 1.1, and not the netlist; the gate-level simulations of sign-off (``gatesim``) ran on
-both final netlists. The views of 1.1 (``make eco1-views``) were not written.
+both final netlists.
+
+Release run
+-----------
+
+After the record was committed (e320e6e), the release run of the 1.1 configuration ran on
+that tree and the r16 build, alone on the machine::
+
+   PASS  goals        20 of 20 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS reedmace_xbar_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+That commit is release 1.1. ``make eco1-compare-views`` then wrote the 1.1 views from the
+r16 database and passed: 2,807 LEF pins and 61 supply shapes equal to the database, and
+each Liberty corner within 5 ps of the database's own timing.

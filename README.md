@@ -4,31 +4,84 @@ Reedmace-XBAR is the vault request crossbar of a memory cube's logic die. It tak
 packets from 4 host links, keeps them in 16 virtual output queues per link (16 SRAM macros in
 all), matches links to the 16 vaults once per core cycle with iSLIP, and delivers each packet
 whole to its vault's port. It is hardened as one flat block, `reedmace_xbar`, on ASAP7 at
-900 MHz, with a planned clock trunk and eight regional clock gates.
+900 MHz, with a planned clock trunk and eight regional clock gates. Release 1.1 is
+release 1.0 with one register rule changed by a functional ECO on its routed database.
 
 ![Routed layout of run r14: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
 
-The picture is the final database of run r14 (commit 38a2018), drawn by
-`make routed-picture` with the supply grid and the standard cells hidden.
+The picture is the final database of release 1.0 in run r14 (commit 38a2018), drawn by
+`make routed-picture` with the supply grid and the standard cells hidden. Release 1.1
+adds 10 cells at the west edge and looks the same at this scale.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the plan's review in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Targets and results
+## Releases
+
+| release | what it is | commit, run | how it is built |
+|---|---|---|---|
+| 1.0 | the block as specified; INIT_CREDITS takes any value | ea5e771 (tag `release-1.0`), r14; rebuilt unchanged in r16 | `make finish`, final database in `build/flow/results/` |
+| 1.1 | 1.0 with a write of INIT_CREDITS below 5 refused with SLVERR, made as a functional ECO on the 1.0 final database | tag `release-1.1`, r16 | `make eco1` after 1.0, final database in `build/eco1/results/` |
+
+In 1.1 a write to INIT_CREDITS with `s_axi_wstrb[0]` at 1 and `s_axi_wdata[5:0]` below 5
+gets SLVERR and changes no bit, during traffic and in reset too. Every other access
+behaves as in 1.0, which took any value, so that a pool below 5 left longer packets
+waiting for ever. The interface document marks each 1.1 outcome and names the 1.0
+difference. The 1.0 RTL, testbench and test vectors are locked and its scripts are
+unchanged, so `make finish` still builds the 1.0 database. The 1.1 RTL and testbench
+changes are the patches `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-sources`
+applies to a copy under `build/eco1`. The specification's section *Release 1.1* gives the
+method, and [runs/r16-eco1.rst](runs/r16-eco1.rst) the record.
+
+| figure | 1.0 (r14, again in r16) | 1.1 (r16, commit e320e6e) |
+|---|---|---|
+| logic difference | `-` | 7 registers (`u_ctl_regs.init_credits[0..5]`, `u_ctl_regs.s_axi_bresp[1]`) |
+| cells added, removed, moved, resized (goals: at most 40 added, 0 moved) | `-` | 10, 0, 0, 0 (sign-off's frozen compare of ports, pins, pin order, outline, placement and clock tree passes) |
+| nets rerouted (goal: at most 100) | `-` | 77 in sign-off's count; the stage removed the wires of 25, and the router moved neighbours' |
+| ECO stage time | `-` | about 25 minutes: patch 3, placement and routing about 19 (detailed route 17.4), extraction 1, GDS 2.5 |
+| detailed route | 0 violations | 0 violations |
+| setup slack in sign-off, worst | +9.8 ps (func, SS) | +9.9 ps (func, SS); every mode and corner within 0.7 ps of 1.0 (goals: 1.0 less 2 ps) |
+| hold slack in sign-off, worst | +4.9 ps (shift, FF); func +7.2 ps at FF | +4.9 ps (shift, FF); func +7.2 ps at FF |
+| trunk spread, clk_core insertion and skew at SS | 8.6 ps, 347.4 ps, 35.9 ps | 8.6 ps, 347.6 ps, 35.8 ps ([excerpt](runs/r16-eco1-trunk-report.txt)); FF also passes |
+| link skew at SS, worst | 66.5 ps (`clk_lnk2`) | 66.5 ps (`clk_lnk2`) |
+| power, static drop | 146.371 mW, 1.76% | 146.372 mW, 1.76% |
+| scan shift on the final netlist | 16 chains, 1,520 cycles, pass | 16 chains, 1,520 cycles, pass |
+| four-state check (RTL) | 4,582 samples, 0 unknown | 4,582 samples, 0 unknown (patched RTL) |
+| SLVT share | 0.9% (918 of 104,554) | 0.9% (918 of 104,564) |
+| bench, mutants, coverage | 20 of 20; 30 of 30 and 17 of 20; 100% | 20 of 20 (`registers` checks the new rule); 30 of 30 and 17 of 20; 100% |
+| testbench runs with the directed cases (`make test`, `make eco1-test`) | 19 of 19 | 20 of 20 (`init_credits_min` added); the new checks fail on the 1.0 RTL |
+| sign-off | SIGNOFF PASS (r14); r16: 27 passed and `rtl` passed alone | **SIGNOFF PASS**, 30 passed, in the release run on e320e6e (r16 build) |
+
+**Sign-off of 1.1.** The r16 run of `signoff/reedmace_xbar_eco1.toml` passed 27 checks and
+all its goals. Its `rtl` check was killed for memory while the 1.0 run shared the machine,
+and its `frozen` check failed only on a fill-cell exception that matched nothing. After
+the exception was removed, `rtl` and `frozen` passed alone. **Release 1.1** is commit
+e320e6e (tag `release-1.1`): `signoff run signoff/reedmace_xbar_eco1.toml --release` on
+its tree and the r16 build gave `SIGNOFF PASS reedmace_xbar_eco1: 30 passed`, with every
+goal (20 of 20) and every recorded figure (17 of 17) met. The 1.1 hand-off views were
+written from the r16 database, and `make eco1-compare-views` passes (2,807 LEF pins, 61
+supply shapes, Liberty within 5 ps of the database at each corner). The commits after
+e320e6e change only documents and the patch finder's self-test rule.
+
+## Targets and results of 1.0
 
 The block is **signed off**: `make signoff` in run r14 (commit 38a2018) gave
 `SIGNOFF PASS reedmace_xbar: 28 passed` and passed every one of the project's own checks.
 **Release 1.0** is commit ea5e771: `signoff run signoff/reedmace_xbar.toml --release` on
 its tree and the r14 build gave `SIGNOFF PASS reedmace_xbar: 29 passed`, with every main
-figure within its bar of `runs/signoff.csv` (record, 17 of 17). The commits after it change
-only documents, the testbench's directed cases and one comment of the ECO script.
+figure within its bar of `runs/signoff.csv` (record, 17 of 17). Run r16 rebuilt 1.0 from
+an empty folder on a new machine with the same figures (its sign-off run passed 27
+checks, and its `rtl` check, killed for memory in that run, passed alone). The commits
+after ea5e771 leave the 1.0 stages' inputs unchanged. They add release 1.1, move the
+shared sign-off settings to `signoff/reedmace_xbar.common.toml` and name the HASH_SEL
+source flops of the qualified crossing, which the r16 run's `crossings` check passed.
 Each figure names the commit and the run that gave it. The runs are recorded under
 [runs/](runs/runs.rst), and the sign-off run's figures are in `runs/signoff.csv`.
 
-**RTL freeze.** The RTL is frozen at commit 203828a. No run since has called for an RTL
-change, and every later commit changes only the flow, the checks and the documents.
+**RTL freeze.** The 1.0 RTL is frozen at commit 203828a and locked. Release 1.1 changes it
+only through `eco/rtl.patch`, applied to a copy.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -37,7 +90,7 @@ change, and every later commit changes only the flow, the checks and the documen
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 in the r14 sign-off run (r02: 30 of 30 and 18 of 20, seed 2: 27 and 17); three control survivors listed below | 38a2018, r14; 3adba25, r02 |
 | coverage | 90% of lines and branches | lines 100%, branches 100% with the one listed exclusion (r02: 99.4% of branches without it) | 38a2018, r14 sign-off run; in CI |
 | directed interface cases | each meeting of requests has an outcome in the interface document and a run | 7 of 7 pass in `make test` (19 testbench runs with the bench, and 39 reference-model checks: `58 passed, 0 failed`); outside the sign-off bench, which accepts at most twelve runs (a sign-off run with 18 failed its design check on that count). The seventh, `link_reset_after_tail`, runs the scenario of review row DR-21 on the block, but it also passes with the read-pointer wait removed, because in RTL simulation the read-pointer copies never trail flush done | 97d2cd6; r12 sign-off attempt |
-| cells at synthesis | about 50,000 (estimate), 100,000 ceiling | 93,368 at `OQ_DEPTH` 1, **far above the estimate** | 203828a, [r01](runs/r01-oq-depth.rst) |
+| cells at synthesis | about 50,000 (estimate), 100,000 ceiling | 93,368 standard cells at `OQ_DEPTH` 1 (sign-off's `synth_cells`), **far above the estimate**; the synthesis report's 93,384 also counts the 16 macros | 203828a, [r01](runs/r01-oq-depth.rst); r14 sign-off run |
 | `OQ_DEPTH` | 1 to 3, nearest 50,000 cells | 1 | r01 |
 | outline, and the die-area goal | 2:1, vault edge long; at most 35,900 um2 | die 266.436 x 134.730 um (35,897 um2), core 263.736 x 132.030 um, now fixed in the floorplan script | 8f93e46; fb98c86, r11 |
 | starting utilization | 46% | 45.9% of cells and macros at floorplan, 48.5% placed, 53% on the final database (18,523 um2) | 38a2018, r14, `make check-floorplan` |
@@ -47,7 +100,7 @@ change, and every later commit changes only the flow, the checks and the documen
 | four-state reset check | no unknown control output | passes (4,582 samples, 0 unknown) | 38a2018, r14, `make signoff` |
 | trunk arrival spread at the eight gates | 30 ps | 8.6 ps at SS and 8.3 ps at FF on the final database and its SPEF ([excerpt](runs/r14-trunk-report.txt)) | 38a2018, r14, `make signoff` |
 | insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 347.4 ps at SS (2.6 ps to spare), links at most 218.6 ps, clk_ctl 370.3 ps, on the final database and its SPEF | 38a2018, r14, `make signoff` |
-| skew per domain | 80 ps | clk_core 35.9 ps, clk_ctl 40.4 ps, links at most 66.5 ps at SS (70.4 ps at FF), on the final database and its SPEF | 38a2018, r14, `make signoff` |
+| skew per domain | 80 ps | clk_core 35.9 ps, clk_ctl 40.4 ps, links at most 66.5 ps at SS (70.4 ps at FF), on the final database and its SPEF; `clk_lnk2`'s figure comes from one long level-3 net of its own tree (cause in the [r14 record](runs/r14-eco-splits.rst)) | 38a2018, r14, `make signoff` |
 | clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | 38a2018, r14 |
 | setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations | 463eba5, r13 (stage kept in r14) |
 | setup and hold after global route and repair | no negative slack | worst setup +40.0 ps at SS (40 ps margin), hold +10.3 ps at FF, overflow 0, 961,908 um of wire | 463eba5, r13 (stage kept in r14) |
@@ -67,7 +120,9 @@ their written reasons, the flow from synthesis to GDS from committed files with 
 stage, the sign-off (SIGNOFF PASS in r14, with every clock target of the trunk report met at
 SS and FF on the final database and its SPEF), the hand-off views of r14 and their
 comparison with the database, and the project's own checks with their self-tests on broken
-inputs.
+inputs. For 1.1: the RTL and testbench patches, the patch finder and its self-test, the ECO
+stage, the 1.1 sign-off configuration with its frozen table and goals, the release run
+(SIGNOFF PASS, 30 passed), the own checks on the 1.1 database and its views.
 
 How r14 was built: `make signoff` ran at commit 38a2018 in the build folder of run r13, which
 `make signoff` had built from an empty folder at commit 463eba5. Only the ECO stage's script
@@ -75,11 +130,26 @@ and make rule changed between the two, so the stages up to the detailed route we
 their content hashes, and the ECO stage, the final database, the GDS, the sign-off command
 and the own checks ran again. A rebuild from an empty folder at commit 246dd37 (run r15, whose
 stage inputs equal those of 38a2018) wrote databases byte for byte equal to r13's at
-synthesis, placement, stitching, both tree steps, global route and its repair. Its detailed
-route was stopped unfinished at the end of the session, so no stage after global route has
-been rebuilt from an empty folder at this flow.
+synthesis, placement, stitching, both tree steps, global route and its repair. Run r16
+then rebuilt every 1.0 stage from an empty folder on a new machine, to the final database
+and GDS, with routed and sign-off figures equal to r14's. The MD5 sum of the global-route
+repair database is not stable between runs of that stage, though its reports are (see the
+r14 record).
 
 What is open, and the known weaknesses:
+
+- `make signoff` has not run as one command over both releases. In r16 the stages ran
+  with `make finish` and `make eco1`, and the two sign-off runs and every own check ran
+  as the items that `make signoff` calls. Two sign-off runs side by side exceed the
+  machine's memory (the `rtl` check's Yosys was killed in both), and `make signoff`
+  runs them one after the other.
+- The four-state check simulates the RTL (the patched RTL for 1.1), not the 1.1
+  netlist. The netlist of each release is simulated by sign-off's `gatesim` from random
+  starts.
+- The patch finder matches registers on random patterns and compares each changed one
+  exactly, and it checks its patch on a second set of patterns. Only sign-off's
+  equivalence check (passed on 1.1) proves the result.
+- After the ECO, the `clk_core` insertion is 347.6 ps at SS, 2.4 ps under the limit.
 
 - The `clk_core` insertion is 347.4 ps at SS against 350 ps, so any change to the tree or
   the ECO stage's clock splits can break it. The r14 leaf buffer moved the latest
@@ -135,9 +205,11 @@ make test
 It builds the testbench in Verilator and runs the twelve runs of the sign-off bench and
 the seven directed interface cases (two links to one vault, a credit at a match, register
 writes in traffic, each reset in mid-traffic, and a link reset just after two tails), runs the reference model's self-test, and ends with a line
-`N passed, M failed`. CI (`.ci/run`) starts the flow through global placement, this test
+`N passed, M failed`. `make eco1-test` runs the patched testbench of 1.1, with its eighth
+directed case, on the patched copy. CI (`.ci/run`) starts the flow through global placement, this test
 command, and `signoff run signoff/reedmace_xbar.toml --only` with lock, design and bench,
-with coverage, and with mutants, each in a folder of its own, side by side. Once the placed
+with coverage, and with mutants, and `signoff run signoff/reedmace_xbar_eco1.toml --only`
+with lock, design and bench on the patched copy, each in a folder of its own, side by side. Once the placed
 database is written, the constraint, macro and supply checks, the floorplan check and
 `signoff run --early` on the placed database run together. Every step's exit status and
 report are collected, and a summary table gives each step's verdict and time.
@@ -156,7 +228,11 @@ report are collected, and a summary table gives each step's verdict and time.
 | `make model` | both Murphi models and their counterexamples |
 | `make routed-picture` | `runs/pictures/routed.png` from the final database (committed, generated) |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of both modes under `build/views/` |
-| `make signoff` | every stage to GDS, the sign-off command and the project's own scripts |
+| `make eco1-sources eco1-test` | the patched copy of the 1.1 sources under `build/eco1`, and its testbench runs |
+| `make eco1` | release 1.1 on the 1.0 final database: synthesis of the patched RTL, the patch finder, placement, routing and extraction of the patch, and its GDS, under `build/eco1/` |
+| `make eco1-views eco1-compare-views` | the hand-off views of 1.1 under `build/eco1/views/`, and their comparison |
+| `make eco1-patch-selftest` | the patch finder run once on a scope without the change, which it must refuse |
+| `make signoff` | every stage of both releases to GDS, the sign-off command on both configurations and the project's own scripts on both databases |
 
 A stage is rebuilt when the content of its inputs changes. `build/` holds every result and is
 not committed.
