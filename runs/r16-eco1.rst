@@ -246,6 +246,9 @@ that tree and the r16 build, alone on the machine::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS reedmace_xbar_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-That commit is release 1.1. ``make eco1-compare-views`` then wrote the 1.1 views from the
+That commit is release 1.1. The release run of the 1.0 configuration then ran on commit
+103c203 and the same build, alone, and gave ``SIGNOFF PASS reedmace_xbar: 29 passed``
+with the record 17 of 17, so the shared settings file and the named HASH_SEL flops keep
+1.0 signed off. ``make eco1-compare-views`` then wrote the 1.1 views from the
 r16 database and passed: 2,807 LEF pins and 61 supply shapes equal to the database, and
 each Liberty corner within 5 ps of the database's own timing.

@@ -77,6 +77,9 @@ checks, and its `rtl` check, killed for memory in that run, passed alone). The c
 after ea5e771 leave the 1.0 stages' inputs unchanged. They add release 1.1, move the
 shared sign-off settings to `signoff/reedmace_xbar.common.toml` and name the HASH_SEL
 source flops of the qualified crossing, which the r16 run's `crossings` check passed.
+`signoff run signoff/reedmace_xbar.toml --release` on commit 103c203 and the r16 build
+gave `SIGNOFF PASS reedmace_xbar: 29 passed`, record 17 of 17, so 1.0 stays signed off
+with the new settings files.
 Each figure names the commit and the run that gave it. The runs are recorded under
 [runs/](runs/runs.rst), and the sign-off run's figures are in `runs/signoff.csv`.
 
