@@ -230,9 +230,15 @@ INIT_CREDITS then matched no 1.0 register.
 Not run
 -------
 
-``make signoff`` did not run as one command in r16: the stages ran with ``make finish``
-and ``make eco1``, and the sign-off runs and the own checks ran as the make items that
-``make signoff`` calls. The four-state check simulates the RTL, the patched RTL for
+``make signoff`` ran at commit e0f9ae4 in the r16 build, which ``make finish`` and
+``make eco1`` had made from an empty folder. It kept every stage by its hash and ran both
+sign-off runs and the own checks of both releases::
+
+   SIGNOFF PASS reedmace_xbar: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS reedmace_xbar_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   13 passed, 0 failed
+
+No single ``make signoff`` has run from a clean checkout to both sign-offs. The four-state check simulates the RTL, the patched RTL for
 1.1, and not the netlist; the gate-level simulations of sign-off (``gatesim``) ran on
 both final netlists.
 

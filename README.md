@@ -141,11 +141,13 @@ r14 record).
 
 What is open, and the known weaknesses:
 
-- `make signoff` has not run as one command over both releases. In r16 the stages ran
-  with `make finish` and `make eco1`, and the two sign-off runs and every own check ran
-  as the items that `make signoff` calls. Two sign-off runs side by side exceed the
-  machine's memory (the `rtl` check's Yosys was killed in both), and `make signoff`
-  runs them one after the other.
+- `make signoff` at commit e0f9ae4 ran over both releases in the r16 build and ended
+  `13 passed, 0 failed`, with `SIGNOFF PASS reedmace_xbar: 28 passed` and
+  `SIGNOFF PASS reedmace_xbar_eco1: 29 passed`. That build was made from an empty folder
+  by `make finish` and `make eco1`, and the stages were kept by their hashes, so no single
+  `make signoff` has yet run from a clean checkout to both sign-offs. Two sign-off runs
+  side by side exceed the machine's memory (the `rtl` check's Yosys was killed in both),
+  and `make signoff` runs them one after the other.
 - The four-state check simulates the RTL (the patched RTL for 1.1), not the 1.1
   netlist. The netlist of each release is simulated by sign-off's `gatesim` from random
   starts.
