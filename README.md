@@ -181,7 +181,10 @@ What is open, and the known weaknesses:
   1,541 s: the flow through placement 1,285 s, then the early sign-off run on the placed
   database 256 s. That run cannot start sooner, because on the unplaced database its
   placement check judges one item of two, and the function checks end within the flow's
-  time (mutants 563 s).
+  time (mutants 563 s). On the machine of run r16 (15 cores), `.ci/run` at commit 1c0f3d4,
+  in a clean clone with an empty HOME, passed in 792 s with the 1.1 bench step added
+  (flow 640 s, early sign-off 152 s). The CI service's own time for this commit is not
+  yet known.
 
 ## Tools
 
