@@ -127,5 +127,4 @@ test:
 # Include the stage fragments
 # flow/config.mk is left out, because it is the ORFS design configuration.
 include $(filter-out flow/config.mk,$(wildcard flow/*.mk))
-include $(wildcard eco/*.mk)
 include model/model.mk

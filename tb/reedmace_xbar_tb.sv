@@ -1832,9 +1832,19 @@ module reedmace_xbar_tb;
     reg_check(INIT_CREDITS, 32'h0000_0005);
     reg_write(INIT_CREDITS, 32'h0000_003F);
     reg_check(INIT_CREDITS, 32'h0000_003F);
+
+    // Refuse a value below five, then take five
+    reg_write(INIT_CREDITS, 32'h0000_0004, SLVERR);
+    reg_check(INIT_CREDITS, 32'h0000_003F);
+    reg_write_full(INIT_CREDITS, 32'hFFFF_FF00, 4'b0011, SLVERR, 0, 2, 0);
+    reg_check(INIT_CREDITS, 32'h0000_003F);
+    reg_write_full(INIT_CREDITS, 32'h0000_0002, 4'b1110, OKAY, 1, 0, 0);
+    reg_check(INIT_CREDITS, 32'h0000_003F);
+    reg_write(INIT_CREDITS, 32'h0000_0005);
+    reg_check(INIT_CREDITS, 32'h0000_0005);
     reg_write(INIT_CREDITS, INIT_CREDITS_RESET);
     pool_size = int'(INIT_CREDITS_RESET);
-    note("strobes, unused bits and channel orders checked");
+    note("strobes, unused bits, channel orders and the INIT_CREDITS minimum checked");
 
     // Read-only and unmapped offsets
     reg_write(LINK_ERROR, 32'hFFFF_FFFF, SLVERR);
@@ -2489,6 +2499,7 @@ module reedmace_xbar_tb;
       "core_reset_in_traffic": run_core_reset_in_traffic();
       "ctl_reset_in_traffic": run_ctl_reset_in_traffic();
       "link_reset_after_tail": run_link_reset_after_tail();
+      "init_credits_min": run_init_credits_min();
       default: ;
     endcase
     if (test_name inside {directed_runs}) run_finished = 1;
