@@ -340,7 +340,8 @@ In shift mode ``scan_mode`` selects ``scan_clk`` at every root, every gate opens
 its test enable, and each reset synchronizer is bypassed to its pin. The 16 chains stay
 within one clock domain, hold at most 1,200 flops each, are stitched in placement
 order, and never end on a synchronizer's first stage. Synchronizer flops are left out of
-the chains.
+the chains. Once the clock tree is built, each chain keeps its flops and its first and
+last flop and is re-linked one clock leaf at a time (section *Hold repair*).
 
 Because one clock then reaches every domain, the paths between domains are timed for
 hold in shift mode. Because the tester holds every reset pin high throughout shift, the
@@ -821,67 +822,90 @@ The project's scripts cover what the sign-off command does not check:
 The design is one flat level, and no flat timing across a hierarchy is needed.
 
 
-Release 1.1
+Hold repair
 -----------
 
-Release 1.1 changes one rule of the control registers. A write to INIT_CREDITS with
-``s_axi_wstrb[0]`` at 1 and ``s_axi_wdata[5:0]`` below 5 gets SLVERR and changes no
-bit, because a pool smaller than the longest packet would leave such packets waiting for
-ever. Release 1.0 takes any value. The interface document marks each outcome that
-differs.
+Hold is repaired at the FF corner in four places: after the clock tree in functional
+mode, after the tree in shift mode, after global route, and in the routed ECO. Each
+repair adds delay until every endpoint's hold slack in that stage's own timing reaches
+the stage's margin. Sign-off already carries the 8 ps hold uncertainty and the 5%
+derates, and every stage times with the same constraints, so a margin only covers the
+slack that an endpoint loses between that stage's wire estimates and sign-off's
+extraction, and the floor that sign-off's worst hold must keep. The losses below were
+measured endpoint by endpoint between the tree-stage database and the final extracted
+database of run r16 (the hold diagnosis record).
 
-1.1 is made as a functional ECO on the 1.0 final database, and 1.0 stays as it is. The
-RTL, testbench and test vectors of 1.0 are locked, and its scripts still build its
-database. The RTL and testbench changes are the patches ``eco/rtl.patch`` and
-``eco/tb.patch``, which ``make eco1-sources`` applies to a copy under ``build/eco1``.
-The RTL patch adds one term, ``credits_below_min``, to the write response and to the
-INIT_CREDITS write enable. The testbench patch checks the rule in the ``registers`` run
-of the sign-off bench and adds the directed case ``init_credits_min`` (0, 4, 5 and 63,
-byte 0 masked, refused writes during traffic, and a refused write as the first access
-after a core reset).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
 
-Finding the patch
-~~~~~~~~~~~~~~~~~
+   * - stage
+     - margin
+     - where it comes from
+   * - routed ECO, both modes
+     - 6 ps
+     - The floor: sign-off's worst hold in release 1.1 was +4.9 ps in shift mode and
+       +7.2 ps functional. The ECO's own extraction read the worst functional endpoint
+       3.6 ps below sign-off and the worst shift endpoint 0.3 ps above it (r16), so
+       6 ps keeps both at or above 1.1's.
+   * - global route, functional
+     - 10 ps
+     - The ECO margin plus the loss to extraction at the 95th percentile. Only the
+       tree-stage loss was measured (3.6 ps functional); the global-route estimates are
+       nearer the extracted wires, so it bounds this stage's loss. The 5% of endpoints
+       that lose more are left to the ECO.
+   * - clock tree, functional
+     - 5 ps
+     - The 99th percentile of the loss for endpoints within one leaf (4.5 ps). The tree
+       stage takes the real misses (macro inputs, ports, crossings) before global route,
+       and the global-route repair adds the rest of its margin on nearer estimates.
+   * - clock tree, shift mode
+     - 10 ps
+     - No stage before the routed ECO times shift mode, so the margin is the ECO
+       margin plus the shift-mode loss at the 95th percentile (3.8 ps). Endpoints
+       between clock trees lose up to 36 ps when the scan clock's balance changes with
+       the extracted wires; the ECO repairs them.
+   * - routed ECO, setup
+     - 11 ps
+     - 1.1's worst setup (+9.9 ps) and 1 ps. The ECO's extraction read 1.1's worst
+       setup equal to sign-off's.
 
-The patched RTL is synthesized with the 1.0 settings and is the reference for
-equivalence. ABC maps the whole flat netlist afresh, so this netlist differs from
-1.0's in many gates (92,863 against 93,384 cells), though only seven registers change.
-``eco/find_patch.py`` therefore compares functions, not gates:
+Release 1.1 used 15 ps after the tree, 20 ps in shift mode, 10 ps after global route
+and 5 ps in the ECO. Those margins were not derived: most of 1.1's 14,239 hold buffers
+sit on endpoints whose slack lay between zero and the margin. Every repair keeps
+``repair_timing``'s default cap of 20% of the cells (``-max_buffer_percent 20``) as a
+guard against a runaway repair; no stage came near it (the largest, 1.1's shift
+repair, added 7,466 buffers to about 100,000 cells).
 
-1. Registers of the 1.0 final netlist and of the new netlist are grouped by equal
-   state, up to inversion, by refining classes on random patterns until every member
-   of a class has the same next state. This matches registers that synthesis named
-   differently or duplicated (``ram_waddr`` and ``write_queue`` bits, unnamed write
-   channel flops). The registers of ``u_ctl_regs`` are paired by name.
-2. The next state of each ``u_ctl_regs`` register is compared exactly, as a reduced
-   ordered decision diagram over the class and port variables. Random patterns cannot
-   do this step, because an INIT_CREDITS write needs 12 address bits at once.
-3. For the changed registers, the finder tries each load pin within six levels of
-   their data inputs against each net of the new netlist within six levels, and keeps
-   the pair that repairs the most registers with the fewest copied gates. The copied
-   gates are those between that net and nets whose function already exists in 1.0. It
-   repeats until every changed register is repaired, and then checks the whole patched
-   netlist against the new one on a second set of patterns.
+Scan hops are the largest class. A hop within one clock leaf has about 15 ps of hold
+slack at FF with no delay added, and a hop between two leaves about 13 ps, which loses
+more on extracted wires (99th percentile 8.5 ps against 4.5 ps). Once the tree is
+built, each chain is therefore re-linked one leaf at a time: from its first flop to the
+nearest flop of the same leaf, and from a leaf's last flop to the nearest flop of the
+nearest leaf not yet visited, ending on its last flop. The chain keeps its flops, its
+domain, its length and its two ends, so the scan ports and the chain list stay as
+stitched. In run r17 this raised the hops within one leaf from 8,429 to 12,006 of 12,674,
+for 2% more chain wire.
 
-The finder writes the new cells with their pins and the pins to move. A pin of a port
-is used only where no buffered copy exists, because each port drives one input buffer.
+What must still be delayed gets the kit's cell with the most delay per area. At FF,
+``HB4xp67_ASAP7_75t_R`` gives about 38 ps for 0.102 um\ :sup:`2` (about 370 ps per
+um\ :sup:`2`), the LVT ``HB4xp67`` about 32 ps, and a ``BUFx2`` about 14 ps for
+0.073 um\ :sup:`2` (about 190 ps per um\ :sup:`2`). Each hold repair therefore runs in two
+passes: ``HB4xp67`` RVT takes every endpoint to within 15 ps of the margin, and
+``HB1xp67`` RVT, the smallest delay cell (about 15 ps for 0.058 um\ :sup:`2`), tops it
+up, so that the last step costs the least. On 1.1's shift-mode database at a 10 ps
+margin this added 71.0 um\ :sup:`2` in 830 buffers, against 84.9 um\ :sup:`2` in 832 with
+``HB4xp67`` alone (run r17). The HB cells are freed for the hold repairs only; every
+other repair keeps to the cells that synthesis maps to. The macro
+inputs are the largest class of real misses: the macro's view asks for 50 ps of hold
+at every corner (section *Memories*).
 
-Placing and routing the patch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eco/eco1.tcl`` reads the 1.0 final database, adds the cells and moves the pins, and
-places each new cell at the centre of the pins it joins. Every 1.0 cell is locked while
-the new cells are legalized, so that none moves. Fillers under a new cell are taken out,
-the others are put back in place, and the gaps beside the new cells are filled again.
-Only the nets of new cells and moved pins lose their wires and are routed again, first
-globally and then in detail. The result is extracted in a session of its own. The
-functional paths through the patch lie in ``clk_ctl``, whose period is 2.222 ns, so no
-repair is planned for them.
+Release history
+---------------
 
-The 1.1 sign-off configuration ``signoff/reedmace_xbar_eco1.toml`` includes the same
-limits and settings as 1.0. Its ``[frozen]`` table keeps the ports, pin shapes and
-order, outline, placement and clock tree of the 1.0 final database. The sign-off
-compare leaves fill cells out, so the 13 fillers taken from under the new cells (run r16) need no
-entry. Its own goals are no cell moved, at most 40 cells
-added and 100 nets rerouted, and setup and hold slack no worse than 1.0's (run r14)
-less 2 ps.
+Release 1.0 took any INIT_CREDITS value. Release 1.1 refused a write below 5 with
+SLVERR, made as a functional ECO on the 1.0 final database. Release 1.2 carries that
+rule in ``rtl/ctl_regs.sv`` and the testbench (``init_credits_min`` and the
+``registers`` check) and is built from it by the whole flow, with the hold repair above.
+Its ports, pin positions and order, outline and macro placement are those of 1.1.

@@ -7,13 +7,13 @@ CTS_OPENROAD := openroad -no_init -exit -threads 6
 .PHONY: cts trunk-report trunk-report-ss trunk-report-ff trunk-report-selftest
 
 # Build the clock tree, then the scan clock and shift-mode hold on it
-INPUTS_tree := $(CTS_INPUT) flow/cts.tcl constraints/func.sdc
+INPUTS_tree := $(CTS_INPUT) flow/cts.tcl flow/hold_repair.tcl constraints/func.sdc
 SETTINGS_tree := $(CTS_INPUT)
 $(STAMPS)/tree.hash: $(INPUTS_tree)
 $(RESULTS)/6_1_cts.odb: $(STAMPS)/tree.hash
 	CTS_INPUT=$(CTS_INPUT) $(CTS_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
-INPUTS_cts := $(RESULTS)/6_1_cts.odb flow/shift_hold.tcl constraints/shift.sdc
+INPUTS_cts := $(RESULTS)/6_1_cts.odb flow/shift_hold.tcl flow/hold_repair.tcl constraints/shift.sdc
 $(STAMPS)/cts.hash: $(INPUTS_cts)
 cts: $(RESULTS)/6_cts.odb
 $(RESULTS)/6_cts.odb: $(STAMPS)/cts.hash
@@ -47,3 +47,17 @@ trunk-report-selftest: $(RESULTS)/6_cts.odb
 	fi
 	@grep "FAIL gate arrival spread" $(SELFTEST)/trunk_report.log
 	@echo "selftest: PASS, the moved gate was rejected"
+
+# Classify the endpoints that each tree-stage hold repair takes
+# The tree stage writes its database before the functional repair
+# (6_1_tree.odb) and before the shift-mode repair (6_2_shift_tree.odb). Each
+# is timed as its stage times it, and every endpoint under the stage's margin
+# is listed with its path kind and clock roots (the specification, section
+# Hold repair).
+.PHONY: hold-diagnosis
+hold-diagnosis: $(RESULTS)/6_cts.odb
+	@mkdir -p build/checks
+	HOLD_DB=$(RESULTS)/6_1_tree.odb HOLD_MODE=func HOLD_MARGIN=5 HOLD_CSV=build/checks/hold_func.csv \
+	  $(CTS_OPENROAD) scripts/hold_diagnosis.tcl 2>&1 | tee $(LOGS)/hold_diagnosis_func.log
+	HOLD_DB=$(RESULTS)/6_2_shift_tree.odb HOLD_MODE=shift HOLD_MARGIN=10 HOLD_CSV=build/checks/hold_shift.csv \
+	  $(CTS_OPENROAD) scripts/hold_diagnosis.tcl 2>&1 | tee $(LOGS)/hold_diagnosis_shift.log

@@ -605,6 +605,163 @@ foreach inst [$block getInsts] {
 }
 puts "cts: clock cells by kind: $counts"
 
+# Order each scan chain by clock leaf
+# The chains were stitched by location before the tree existed, so a third
+# of their hops join two leaves. Such a hop has about 13 ps of hold
+# slack at FF and loses up to 7 ps more on extracted wires, where a hop
+# within one leaf has about 15 ps and loses under 5 (r16, hold diagnosis
+# record). Each chain keeps its flops, its first and its last flop, and is
+# re-linked so that it runs through one leaf at a time: within a leaf to the
+# nearest flop, and then to the nearest flop of the nearest leaf not yet
+# visited.
+# A repair buffer may stand between a flop and the next scan input.
+proc scan_input_on {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set found [scan_input_on [$output getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc flop_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest {point candidates} {
+  lassign $point x y
+  set best ""
+  foreach inst $candidates {
+    lassign [flop_point $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $closest} {
+      set best $inst
+      set closest $distance
+    }
+  }
+  return $best
+}
+
+set chain_lengths {}
+set channel [open $build/scan_chains.txt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\d+) \S+ (\d+) } $line -> chain length]} {
+    dict set chain_lengths $chain $length
+  }
+}
+close $channel
+set hops_before 0
+set hops_after 0
+set wire_before 0
+set wire_after 0
+dict for {chain length} $chain_lengths {
+  # Walk the chain from its scan_in buffer
+  set net [$block findNet scan_in${chain}_buffered]
+  if {$net eq "NULL"} {
+    error "cts: no net scan_in${chain}_buffered"
+  }
+  set flops {}
+  while {1} {
+    set scan_input [scan_input_on $net]
+    if {$scan_input eq ""} break
+    set inst [$scan_input getInst]
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $flops] != $length} {
+    error "cts: chain $chain has [llength $flops] flops linked by direct wires, scan_chains.txt gives $length"
+  }
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+
+  # Group the flops by leaf net
+  set groups {}
+  set previous ""
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && [$leaf getName] eq [$previous getName]} {
+      incr hops_before
+    }
+    set previous $leaf
+    if {$inst ne $first && $inst ne $last} {
+      dict lappend groups [$leaf getName] $inst
+    }
+  }
+
+  # Visit one leaf at a time
+  set order [list $first]
+  set current [[$first findITerm CLK] getNet]
+  set point [flop_point $first]
+  while {[dict size $groups] > 0} {
+    set key [$current getName]
+    if {![dict exists $groups $key]} {
+      set candidates {}
+      dict for {name members} $groups {
+        lappend candidates [nearest $point $members]
+      }
+      set next [nearest $point $candidates]
+      set key [[[$next findITerm CLK] getNet] getName]
+    }
+    set members [dict get $groups $key]
+    while {[llength $members] > 0} {
+      set next [nearest $point $members]
+      lappend order $next
+      set point [flop_point $next]
+      set members [lsearch -all -inline -not -exact $members $next]
+    }
+    dict unset groups $key
+    set current [[[lindex $order end] findITerm CLK] getNet]
+  }
+  lappend order $last
+
+  # Re-link the scan inputs
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set inst [lindex $order $i]
+    set source [[[lindex $order [expr {$i - 1}]] findITerm QN] getNet]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $source
+  }
+  foreach list [list $flops $order] kind {before after} {
+    set wire 0
+    set last_point ""
+    foreach inst $list {
+      set point [flop_point $inst]
+      if {$last_point ne ""} {
+        set wire [expr {$wire + abs([lindex $point 0] - [lindex $last_point 0]) + \
+          abs([lindex $point 1] - [lindex $last_point 1])}]
+      }
+      set last_point $point
+    }
+    set wire_$kind [expr {[set wire_$kind] + $wire}]
+  }
+  set previous ""
+  foreach inst $order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && [$leaf getName] eq [$previous getName]} {
+      incr hops_after
+    }
+    set previous $leaf
+  }
+}
+puts [format "cts: scan hops within one leaf %d before and %d after ordering, chain wire %.0f um before and %.0f um after" \
+  $hops_before $hops_after [expr {double($wire_before) / $dbu}] [expr {double($wire_after) / $dbu}]]
+estimate_parasitics -placement
+
 # Read the constraints again
 # The port budgets then count from the mean clock arrival at the port
 # registers.
@@ -621,10 +778,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 set_dont_use {*_ASAP7_75t_SL}
 
+# Keep the database before the hold repair
+# make hold-diagnosis classifies the endpoints that the repair takes.
+write_db $build/6_1_tree.odb
+
 # Repair hold at FF
-# The margin covers the difference between this two-corner session and
-# sign-off, which times the FF corner alone.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
+# The margin is the specification's stage margin for the tree (5 ps): the
+# main functional hold repair waits for global route, whose wires are nearer
+# the extracted ones. The repair uses the HB delay cells (hold_repair.tcl).
+source flow/hold_repair.tcl
+repair_hold 5 -max_buffer_percent 20 -verbose
 puts "cts: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Legalize

@@ -130,8 +130,24 @@ puts [format "eco: %s mode routed setup WNS %.1f ps, hold WNS %.1f ps over SS an
 report_check_types -max_slew -max_capacitance -violators
 if {$mode eq "shift"} {
   set setup_slack 0.0
-  unset_dont_use {HB*xp67_ASAP7_75t_L}
 }
+
+# Setup repair margin of the routed ECO
+# The specification's ECO setup margin (11 ps) keeps sign-off's worst setup
+# at or above release 1.1's (+9.9 ps); this stage's extraction read 1.1's
+# worst setup equal to sign-off's (r16).
+set eco_setup_margin 11.0
+if {$mode eq "func"} {
+  set setup_slack [expr {$setup_slack - $eco_setup_margin}]
+}
+
+# Hold repair margin of the routed ECO
+# The specification's ECO margin (6 ps) keeps sign-off's worst hold at or
+# above release 1.1's in each mode. The HB delay cells are freed for the hold
+# repairs only (hold_repair.tcl).
+source flow/hold_repair.tcl
+set eco_hold_margin 6.0
+set hold_slack [expr {$hold_slack - $eco_hold_margin}]
 
 # Count slew and load violations with the scan pins free
 # Sign-off checks the slew of every net, while repair leaves a constant net
@@ -299,8 +315,8 @@ set pins_before [net_pins $block]
 
 # Repair on the extracted parasitics
 # The incremental global route repeats the routing stage's layers and
-# adjustments. The 5 ps setup margin covers the new wires of the changed
-# nets, which are timed here on global-route estimates.
+# adjustments. The setup and hold margins are set above; the new wires of
+# the changed nets are timed here on global-route estimates.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
@@ -352,11 +368,11 @@ if {$slew_violations > 0 || $capacitance_violations > 0} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis $scan_value $scan_ports
 }
-if {$mode eq "func" && [sta::worst_slack_cmd max] < 0.0} {
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
+if {$mode eq "func" && [sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
-if {$mode eq "func" && [sta::worst_slack_cmd min] < 0.0} {
-  repair_timing -hold -hold_margin 5
+if {$mode eq "func" && [sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin} {
+  repair_hold $eco_hold_margin
 }
 
 # Repair shift-mode hold off the tight functional paths
@@ -386,17 +402,17 @@ if {$mode eq "shift"} {
   }
   puts "eco: [dict size $held] cells and nets of tight functional paths held"
   set_dont_touch [dict values $held]
-  repair_timing -hold -hold_margin 5
+  repair_hold $eco_hold_margin
   unset_dont_touch [dict values $held]
 
   # Add delay cells where hold still fails
   set delay_cells 0
-  foreach end [find_timing_paths -path_delay min -slack_max 5 -group_path_count 10000 \
+  foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 10000 \
       -endpoint_path_count 1] {
     set end_pin [get_property $end endpoint]
     for {set step_count 0} {$step_count < 8} {incr step_count} {
       set path [lindex [find_timing_paths -to $end_pin -path_delay min] 0]
-      if {[get_property $path slack] >= 5.0} break
+      if {[get_property $path slack] >= $eco_hold_margin} break
       set target ""
       foreach point [lrange [get_property $path points] 1 end] {
         set pin [get_property $point pin]
@@ -406,8 +422,8 @@ if {$mode eq "shift"} {
         }
       }
       if {$target eq ""} break
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets -of_objects $target] \
-        -load_pins [list $target]
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_nets -of_objects $target] \
+        -load_pins [list $target] -buffer_name eco_hold -net_name eco_hold_net
       incr delay_cells
     }
   }

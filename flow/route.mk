@@ -6,7 +6,7 @@ PLATFORM_HOME := $(FLOW_HOME)/platforms/asap7
 .PHONY: route eco finish gds route-pictures
 
 # Route globally and in detail
-INPUTS_route := $(RESULTS)/6_cts.odb flow/route.tcl constraints/func.sdc
+INPUTS_route := $(RESULTS)/6_cts.odb flow/route.tcl flow/hold_repair.tcl constraints/func.sdc
 $(STAMPS)/route.hash: $(INPUTS_route)
 route: $(RESULTS)/7_route.odb
 $(RESULTS)/7_route.odb: $(STAMPS)/route.hash
@@ -16,7 +16,7 @@ $(RESULTS)/7_route.odb: $(STAMPS)/route.hash
 # Extract the routed database once, list the clock pins over the slew limit
 # at TT, repair the functional mode, list the tight functional paths, repair
 # shift-mode hold, and route the changes of both rounds in one detailed route.
-INPUTS_eco := $(RESULTS)/7_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco := $(RESULTS)/7_route.odb flow/eco.tcl flow/hold_repair.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/eco.hash: $(INPUTS_eco)
 eco: $(RESULTS)/7_eco.odb
 $(RESULTS)/7_eco.odb: $(STAMPS)/eco.hash

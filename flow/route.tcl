@@ -127,7 +127,12 @@ global_route -end_incremental
 # wires.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 40 -repair_tns 100
-repair_timing -hold -hold_margin 10
+
+# Repair hold with the specification's global-route margin (10 ps)
+# This is the main functional hold repair, with the HB delay cells
+# (hold_repair.tcl).
+source flow/hold_repair.tcl
+repair_hold 10 -verbose
 repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement

@@ -138,14 +138,15 @@ report_checks -path_delay min -format end -group_path_count 10
 # In shift mode scan_clk reaches every root, so the crossings between domains
 # and the link outputs become paths of one clock. They are short by up to
 # 135 ps at SS, because the clk_core tree is about 150 ps longer than the link
-# trees. The HB delay cells are freed for this step only, because a crossing
-# needs about 150 ps, which would otherwise take a dozen plain buffers. The
-# margin covers the change from placement estimates to extracted wires, which
-# moves the two trees apart by up to 20 ps.
+# trees. The repairs use the HB delay cells (hold_repair.tcl). The margin is the
+# specification's shift-mode stage margin (10 ps): no later stage before the
+# routed ECO times shift mode, so it covers the ECO stage's margin and the
+# loss of slack from placement estimates to extracted wires.
+write_db $build/6_2_shift_tree.odb
 set cells_before [llength [$block getInsts]]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL}
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20 -verbose
+source flow/hold_repair.tcl
+repair_hold 10 -max_buffer_percent 20 -verbose
 puts "shift_hold: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Repair slew and capacitance
@@ -153,9 +154,8 @@ puts "shift_hold: repair added [expr {[llength [$block getInsts]] - $cells_befor
 # scan_in buffers to the chain heads are repaired here. The case on scan_mode
 # is lifted for this step, because scan_mode is held in both modes and repair
 # leaves a constant net alone, while sign-off checks its slew all the same.
-# The HB delay cells are barred again so that only plain buffers are used.
-# The margin covers the rise from placement estimates to extracted wires.
-set_dont_use {HB*xp67_ASAP7_75t_L}
+# The HB delay cells stay barred, so that only plain buffers are used. The
+# margin covers the rise from placement estimates to extracted wires.
 unset_case_analysis [get_ports scan_mode]
 puts [format "shift_hold: %d slew and %d capacitance violations before repair" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -167,9 +167,8 @@ set_case_analysis 1 [get_ports scan_mode]
 # Restore the hold margin
 # A few scan hops share a long functional net, and its new buffers make
 # them faster again.
-unset_dont_use {HB*xp67_ASAP7_75t_L}
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+repair_hold 10 -max_buffer_percent 20
 puts "shift_hold: second hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Legalize and report

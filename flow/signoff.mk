@@ -3,13 +3,15 @@
 FINAL_DB ?= build/flow/results/8_final.odb
 SIGNOFF_OUT := build/signoff-run
 CHECKS_OPENROAD := openroad -no_init -exit -threads 3
-SIGNOFF_ITEMS := signoff xcheck check-slvt check-floorplan trunk-report-ss trunk-report-ff scan-shift
+SIGNOFF_ITEMS := signoff xcheck check-slvt check-floorplan trunk-report-ss trunk-report-ff scan-shift hold-count \
+  compare-views
 
-.PHONY: signoff signoff-build power-sources xcheck check-slvt xcheck-selftest check-slvt-selftest \
+.PHONY: signoff signoff-build power-sources xcheck check-slvt xcheck-selftest check-slvt-selftest hold-count \
+  hold-count-selftest \
   $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
 
-# Build every stage to GDS
-signoff-build: synth floorplan pdn scan place stitch cts route eco finish
+# Build every stage to GDS and the hand-off views
+signoff-build: synth floorplan pdn scan place stitch cts route eco finish gds views
 
 # Run the command and the project's own scripts
 # Every item runs even when an earlier one fails, so that one run lists all
@@ -46,6 +48,8 @@ signoff-item-trunk-report-ss signoff-item-trunk-report-ff: signoff-item-trunk-re
 	TRUNK_SPEF=$(RESULTS)/8_final.spef $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  trunk-report-$* TRUNK_DB=$(FINAL_DB)
 signoff-item-scan-shift: scan-shift
+signoff-item-hold-count: hold-count
+signoff-item-compare-views: compare-views
 
 # Write the supply feed points for the drop analysis
 # The table is committed, so that sign-off reads it without a build.
@@ -73,3 +77,21 @@ check-slvt-selftest: $(FINAL_DB)
 	fi
 	@grep "FAIL SLVT share" build/checks/check_slvt_swapped.log
 	@echo "selftest: PASS, the swapped database was rejected"
+
+# Count the hold buffers of the final database
+# The bar is half of release 1.1's count (14,239 in run r16, counted by this
+# script), the target of release 1.2.
+HOLD_COUNT_MAX := 7119
+hold-count: $(FINAL_DB)
+	HOLD_COUNT_DB=$(FINAL_DB) HOLD_COUNT_MAX=$(HOLD_COUNT_MAX) $(CHECKS_OPENROAD) scripts/count_hold_buffers.tcl
+
+# Self-test the count on a bar below the database's count
+hold-count-selftest: $(FINAL_DB)
+	@mkdir -p build/checks
+	@echo "selftest: the count must fail with a bar of 10 buffers"
+	@if HOLD_COUNT_DB=$(FINAL_DB) HOLD_COUNT_MAX=10 $(CHECKS_OPENROAD) scripts/count_hold_buffers.tcl \
+	    > build/checks/hold_count_low.log 2>&1; then \
+	  echo "selftest: FAIL, the count passed a bar of 10"; exit 1; \
+	fi
+	@grep "FAIL .* more than 10" build/checks/hold_count_low.log
+	@echo "selftest: PASS, the low bar was rejected"
