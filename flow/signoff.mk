@@ -6,7 +6,7 @@ CHECKS_OPENROAD := openroad -no_init -exit -threads 3
 SIGNOFF_ITEMS := signoff xcheck check-slvt check-floorplan trunk-report-ss trunk-report-ff scan-shift hold-count \
   compare-views
 
-.PHONY: signoff signoff-build power-sources xcheck check-slvt xcheck-selftest check-slvt-selftest hold-count \
+.PHONY: signoff signoff-build power-sources xcheck check-slvt xcheck-selftest check-slvt-selftest hold-count outline \
   hold-count-selftest \
   $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
 
@@ -95,3 +95,11 @@ hold-count-selftest: $(FINAL_DB)
 	fi
 	@grep "FAIL .* more than 10" build/checks/hold_count_low.log
 	@echo "selftest: PASS, the low bar was rejected"
+
+# Dump the die, ports and macros of the final database
+# Two releases are compared with diff on these dumps (run r18 record).
+outline: $(FINAL_DB)
+	@mkdir -p build/checks
+	OUTLINE_DB=$(FINAL_DB) $(CHECKS_OPENROAD) scripts/dump_outline.tcl 2>&1 \
+	  | grep -E "^(die|core|port|macro|outline)" > build/checks/outline.txt
+	tail -1 build/checks/outline.txt

@@ -14,18 +14,3 @@ reedmace_xbar,setup_slack_ns,0.009759
 reedmace_xbar,synth_cells,93368
 reedmace_xbar,timed_endpoints,60362
 reedmace_xbar,wire_length_um,773118
-reedmace_xbar_eco1,bench_idle_latency_cycles,12
-reedmace_xbar_eco1,bench_line_rate_permille,1000
-reedmace_xbar_eco1,cell_area_um2,13855.1
-reedmace_xbar_eco1,core_area_um2,34821.1
-reedmace_xbar_eco1,die_area_um2,35896.9
-reedmace_xbar_eco1,excepted_endpoints,3004
-reedmace_xbar_eco1,exceptions,23
-reedmace_xbar_eco1,hold_slack_ns,0.004894
-reedmace_xbar_eco1,max_delays_ns,4.613
-reedmace_xbar_eco1,period_ns,1.111
-reedmace_xbar_eco1,power_mw,146.372
-reedmace_xbar_eco1,setup_slack_ns,0.009884
-reedmace_xbar_eco1,synth_cells,92847
-reedmace_xbar_eco1,timed_endpoints,60362
-reedmace_xbar_eco1,wire_length_um,773216
