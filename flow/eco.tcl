@@ -121,6 +121,27 @@ if {$mode eq "shift"} {
 # Keep repair to the cells that synthesis maps to, and SLVT
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
+# Widen the trunk on M6
+# The tree stage's trunk rule is 0.064 um wide on M6, twice the minimum
+# width, and the deck bars a wrong-way M6 piece whose width is an even
+# multiple of the minimum (M6.W.3). The router leaves a few such pieces on
+# the trunk (r18: 8, two of them flagged). In the functional round the trunk
+# nets take a rule of 0.160 um on M6, a width of the layer's width table and
+# an odd multiple, and are routed again with the round's changes.
+set trunk_nets {}
+if {$step eq "repair" && $mode eq "func"} {
+  create_ndr -name clock_trunk_m6 -width {M6 0.160 M7 0.064} -spacing {M6 0.064 M7 0.064}
+  set trunk_rule [$block findNonDefaultRule clock_trunk_m6]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      $net setNonDefaultRule $trunk_rule
+      lappend trunk_nets $net
+    }
+  }
+  puts "eco: [llength $trunk_nets] trunk nets take the 0.160 um M6 rule"
+}
+
 # Measure the routed slack
 # Shift mode is judged on hold only, since its setup has nine periods of
 # margin.
@@ -142,11 +163,11 @@ if {$mode eq "func"} {
 }
 
 # Hold repair margin of the routed ECO
-# The specification's ECO margin (6 ps) keeps sign-off's worst hold at or
-# above release 1.1's in each mode. The HB delay cells are freed for the hold
-# repairs only (hold_repair.tcl).
+# The specification's ECO margins (9 ps functional, 6 ps shift) keep
+# sign-off's worst hold at or above release 1.1's in each mode. The HB delay
+# cells are freed for the hold repairs only (hold_repair.tcl).
 source flow/hold_repair.tcl
-set eco_hold_margin 6.0
+set eco_hold_margin [expr {$mode eq "func" ? 9.0 : 6.0}]
 set hold_slack [expr {$hold_slack - $eco_hold_margin}]
 
 # Count slew and load violations with the scan pins free
@@ -202,7 +223,7 @@ puts "eco: [dict size $slew_nets] nets over the slew limit, [dict size $clock_pi
 # Keep a clean route
 # A shift round must still route what the functional round changed.
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_violations == 0 && $capacitance_violations == 0
-    && [dict size $clock_pins] == 0 && ($mode eq "func" || [design_is_routed])} {
+    && [dict size $clock_pins] == 0 && [llength $trunk_nets] == 0 && ($mode eq "func" || [design_is_routed])} {
   set out [expr {$mode eq "func" ? "7_eco_func" : "7_eco"}]
   puts "eco: no violation in $mode mode, the database is kept"
   write_db $build/$out.odb
@@ -487,6 +508,9 @@ dict for {name pins} [net_pins $block] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
     dict set reroute $name [$block findNet $name]
   }
+}
+foreach net $trunk_nets {
+  dict set reroute [$net getName] $net
 }
 puts "eco: $new_cells new cells, $resized_cells resized cells, [dict size $reroute] nets to reroute"
 
