@@ -9,18 +9,16 @@ makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
 ``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
 interface*.
 
-The block is signed off and delivered as release 1.0. The sign-off run on the final
-database of run r14 gave SIGNOFF PASS, and every figure below comes from run r14 unless
-another run is named.
+The block is delivered as release 1.2. Every figure below comes from run r18, the
+build of 1.2 from an empty folder, unless another run is named.
 
-Release 1.1 differs from 1.0 only in one register rule: a write of INIT_CREDITS below 5
-gets SLVERR and changes nothing (see the *Reedmace-XBAR interface*). It is 1.0's layout
-with 10 more cells at the west edge, made by a functional ECO in run r16. Its pins,
-outline, placement of every 1.0 cell and clock tree are those of 1.0, and its sign-off
-figures are within 0.7 ps of slack and 0.002 mW of power of 1.0's. The figures below
-therefore also hold for 1.1, apart from the ``clk_core`` insertion, which is 347.6 ps at
-SS in 1.1. If your software wrote INIT_CREDITS below 5 on 1.0, expect SLVERR on 1.1.
-
+Release 1.2 has the function of release 1.1: a write of INIT_CREDITS below 5 gets
+SLVERR and changes nothing (see the *Reedmace-XBAR interface*), where 1.0 took any
+value. 1.2 is built by the whole flow from RTL that carries the rule, with the hold
+repair reworked (the *Reedmace-XBAR specification*, section *Hold repair*). Its ports,
+pin positions and order, outline and macro placement are those of 1.1 (run r18
+record), so it drops into 1.1's place; its cells, wires and clock tree are new. If your
+software wrote INIT_CREDITS below 5 on 1.0, expect SLVERR on 1.1 and 1.2.
 
 Pins
 ----
@@ -172,8 +170,9 @@ Scan
 
 Only shift mode is specified. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]``,
 each within one clock domain and at most 1,200 flops long. They are stitched in
-placement order and never end on a synchronizer's first stage, and synchronizer flops
-are left out of them. Every scan flop drives its chain from an inverting output, and a
+placement order, re-linked one clock leaf at a time once the tree is built (same flops
+and ends), and never end on a synchronizer's first stage, and synchronizer flops are
+left out of them. Every scan flop drives its chain from an inverting output, and a
 chain of odd length therefore shows its input inverted. The chain list that stitching
 writes gives the domain, length and end flops of each chain. In run r14 the longest
 chain held 1,038 flops, and the shift simulation passed every chain in 1,520 cycles on

@@ -589,8 +589,8 @@ mapped, and an address with bits [1:0] not 0 is unmapped.
    * - INIT_CREDITS
      - [5:0]
      - Slots in each vault controller's command queue (reset 16), 5 to 63. A smaller
-       value would leave longer packets waiting for ever, so release 1.1 refuses it
-       (see `Responses`_). Release 1.0 takes any value.
+       value would leave longer packets waiting for ever, so releases 1.1 and 1.2 refuse
+       it (see `Responses`_). Release 1.0 takes any value.
    * - LINK_ERROR
      - [4i]
      - FRAME of link i
@@ -631,7 +631,7 @@ Responses
      - Writes each byte whose ``s_axi_wstrb`` bit is 1. While the core is in reset the
        register keeps its reset value.
    * - write to INIT_CREDITS with ``s_axi_wstrb[0]`` 1 and ``s_axi_wdata[5:0]`` below 5
-     - SLVERR (1.1)
+     - SLVERR (1.1, 1.2)
      - None. No bit of the register changes, also while the core is in reset. Release
        1.0 answers OKAY and writes the value.
    * - write to LINK_ERROR, POOL_ERROR or PKT_COUNT
@@ -785,7 +785,7 @@ The AXI4-Lite slave keeps working across a core reset, and ``clk_ctl`` keeps its
 No transfer is lost. Reads return the reset values. Writes to HASH_SEL and
 INIT_CREDITS accepted while ``rst_core_n`` is low, or within 32 ``clk_core`` cycles
 after its release, complete with OKAY but can leave the register at its reset value.
-Later writes take effect. In release 1.1 an INIT_CREDITS write below 5 gets SLVERR at
+Later writes take effect. In releases 1.1 and 1.2 an INIT_CREDITS write below 5 gets SLVERR at
 any of these times, as under `Responses`_, and changes nothing.
 
 Link reset
@@ -913,13 +913,13 @@ Outcomes where requests meet
      - Each pool becomes the new value less the slots its vault holds, or 0 while
        the vault holds more.
    * - HASH_SEL or INIT_CREDITS written while the core is in reset
-     - OKAY, and the register keeps its reset value. In release 1.1 an INIT_CREDITS
-       value below 5 gets SLVERR instead (1.0: OKAY).
-   * - INIT_CREDITS written below 5 while the links send (1.1)
+     - OKAY, and the register keeps its reset value. In releases 1.1 and 1.2 an
+       INIT_CREDITS value below 5 gets SLVERR instead (1.0: OKAY).
+   * - INIT_CREDITS written below 5 while the links send (1.1, 1.2)
      - SLVERR. The register and every pool keep their values, and traffic goes on.
        Release 1.0 answers OKAY and loads the value into every pool.
    * - INIT_CREDITS written below 5 in the first ``clk_ctl`` cycle after a core reset
-       (1.1)
+       (1.1, 1.2)
      - SLVERR, and the register keeps its reset value (1.0: OKAY, and the register
        can keep its reset value or take the new one).
    * - A flit offered with no credit outstanding

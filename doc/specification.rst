@@ -293,7 +293,11 @@ derate.
 
 The budget is met only with SLVT cells on the whole clock path (a few hundred cells,
 well inside the SLVT cap), the wide rule on M6 and M7, and gates at their groups'
-centroids so that the leaf trees stay at two or three levels. The ``clk_ctl`` gate sits
+centroids so that the leaf trees stay at two or three levels. The tree stage gives the
+trunk 0.064 um on M6 and M7. The router then leaves a few wrong-way M6 pieces on the
+trunk, and a wrong-way M6 width that is an even multiple of the 0.032 um minimum breaks
+the kit's rule M6.W.3 (run r18), so the routed ECO moves the trunk to 0.160 um on M6, a
+width of the layer's width table and an odd multiple, and routes it again. The ``clk_ctl`` gate sits
 on the trunk much closer to the root, and its leaf tree serves only the registers. It
 therefore has margin against its limit.
 
@@ -842,15 +846,20 @@ database of run r16 (the hold diagnosis record).
    * - stage
      - margin
      - where it comes from
-   * - routed ECO, both modes
+   * - routed ECO, shift mode
      - 6 ps
-     - The floor: sign-off's worst hold in release 1.1 was +4.9 ps in shift mode and
-       +7.2 ps functional. The ECO's own extraction read the worst functional endpoint
-       3.6 ps below sign-off and the worst shift endpoint 0.3 ps above it (r16), so
-       6 ps keeps both at or above 1.1's.
+     - The floor: sign-off's worst shift-mode hold in release 1.1 was +4.9 ps. The
+       ECO's own extraction read the worst shift endpoint 0.3 ps above sign-off (r16),
+       so 6 ps keeps it at or above 1.1's.
+   * - routed ECO, functional
+     - 9 ps
+     - The floor: 1.1's worst functional hold, +7.2 ps. In r16 the ECO's own extraction
+       read the worst functional endpoint 3.6 ps below sign-off, but in r18 0.3 ps
+       above it (+6.3 against +6.0 after a 6 ps repair), so the margin covers 1.1's
+       floor, r18's offset and 1 ps.
    * - global route, functional
      - 10 ps
-     - The ECO margin plus the loss to extraction at the 95th percentile. Only the
+     - The shift-mode ECO margin plus the loss to extraction at the 95th percentile. Only the
        tree-stage loss was measured (3.6 ps functional); the global-route estimates are
        nearer the extracted wires, so it bounds this stage's loss. The 5% of endpoints
        that lose more are left to the ECO.
@@ -861,8 +870,8 @@ database of run r16 (the hold diagnosis record).
        and the global-route repair adds the rest of its margin on nearer estimates.
    * - clock tree, shift mode
      - 10 ps
-     - No stage before the routed ECO times shift mode, so the margin is the ECO
-       margin plus the shift-mode loss at the 95th percentile (3.8 ps). Endpoints
+     - No stage before the routed ECO times shift mode, so the margin is the
+       shift-mode ECO margin plus the shift-mode loss at the 95th percentile (3.8 ps). Endpoints
        between clock trees lose up to 36 ps when the scan clock's balance changes with
        the extracted wires; the ECO repairs them.
    * - routed ECO, setup

@@ -200,3 +200,27 @@ produce the figure.
      - 0 router violations in both
      - 18,523
      - *Rebuild of 1.0 and functional ECO 1 (release 1.1)*
+   * - r17
+     - e89a89e and the tree-stage trials
+     - hold diagnosis of 1.1 on the r16 databases; 1.2 synthesis to scan stitching, and
+       tree-stage trials of the hold repair (A, B, C) with trial C taken to global-route
+       repair
+     - no failing endpoint after global-route repair (40 ps margin), C
+     - 0
+     - +10.1 (FF, global route), C
+     - 0
+     - ``-``
+     - 17,545 design area after global-route repair, C (r16: 18,511)
+     - *Hold diagnosis of release 1.1*
+   * - r18
+     - cd7cf98
+     - release 1.2: ``make signoff`` from an empty build folder, to GDS, views and the
+       sign-off command (SIGNOFF FAIL: crossings, drc, goals) and the own checks
+       (7 passed, 2 failed)
+     - +18.7 in sign-off
+     - 0 in sign-off
+     - +5.7 (shift mode, FF, sign-off); functional +6.0
+     - 0
+     - 0 router violations; 4 deck markers (M6.W.3)
+     - 12,912 (cell area in sign-off)
+     - *Release 1.2 from an empty build folder*

@@ -4,187 +4,80 @@ Reedmace-XBAR is the vault request crossbar of a memory cube's logic die. It tak
 packets from 4 host links, keeps them in 16 virtual output queues per link (16 SRAM macros in
 all), matches links to the 16 vaults once per core cycle with iSLIP, and delivers each packet
 whole to its vault's port. It is hardened as one flat block, `reedmace_xbar`, on ASAP7 at
-900 MHz, with a planned clock trunk and eight regional clock gates. Release 1.1 is
-release 1.0 with one register rule changed by a functional ECO on its routed database.
+900 MHz, with a planned clock trunk and eight regional clock gates.
 
-![Routed layout of run r14: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
+![Routed layout: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
 
-The picture is the final database of release 1.0 in run r14 (commit 38a2018), drawn by
-`make routed-picture` with the supply grid and the standard cells hidden. Release 1.1
-adds 10 cells at the west edge and looks the same at this scale.
+The picture is the final database of release 1.2 in run r18 (commit cd7cf98), drawn by
+`make routed-picture` with the supply grid and the standard cells hidden.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the plan's review in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). Runs are recorded under [runs/](runs/runs.rst).
+
+## Targets and results
+
+**Release 1.2 is not signed off.** Run r18 built it with one `make signoff` from an empty
+build folder (commit cd7cf98); it ended `7 passed, 2 failed`, and the sign-off command
+gave SIGNOFF FAIL (25 passed; crossings, DRC and goals failed). The hold-buffer count,
+power, setup and shift-mode hold met their goals; the causes of each miss are in the
+[r18 record](runs/r18-release-1.2.rst). The table gives 1.2's figures beside 1.1's.
+
+| target | limit or goal | 1.1 (r16, e320e6e) | 1.2 (r18, cd7cf98) |
+|---|---|---|---|
+| hold buffers, final database (own count) | at most 7,119 (half of 1.1) | 14,239, 1,258.6 um2 | **3,314**, 259.3 um2 |
+| `cell_area_um2` | at most 12,850 | 13,855.1 | 12,912.1: **missed** (pending row) |
+| `power_mw` at the sign-off workload | at most 145.4 | 146.372 | 145.281 |
+| power split: macros, clock, sequential, combinational, leakage (mW) | `-` | 110.22, 9.70, 15.98, 10.47, 2.22 | 110.21, 9.78, 16.05, 9.25, 2.21 |
+| worst setup slack | no lower than 1.1 | +9.9 ps (func, SS) | +18.7 ps (func, SS) |
+| worst hold slack, shift mode | no lower than 1.1 | +4.9 ps (FF) | +5.7 ps (FF) |
+| worst hold slack, functional | no lower than 1.1 | +7.2 ps (FF) | +6.0 ps (FF): **missed** |
+| `clk_core` insertion at SS | 350 ps limit; no higher than 1.1, aim 340 | 347.6 ps | 350.8 ps: **fails the limit** |
+| trunk spread at SS / FF, skew per domain | 30 ps, 80 ps | 8.6 ps, at most 66.5 ps | 12.4 / 12.1 ps, at most 58.6 ps |
+| DRC and LVS | no error beyond a stock block's | pass (sampled windows; see open items) | LVS pass; DRC **4 markers of M6.W.3** on the trunk |
+| crossings | every crossing listed | pass | failed on an unlisted HASH_SEL flop; passes alone with the list of c2a3842 |
+| scan shift, four-state check, SLVT share, floorplan and scan check | pass | pass | pass (16 chains, longest 1,038) |
+| ports, pin shapes and order, outline, macro placement | equal to 1.1 | `-` | equal (outline dump and LEF compared) |
+| bench, coverage, mutants | 20 runs; 90%; 26 of 30 and 14 of 20 | pass | 20 of 20; pass; pass (three control survivors) |
+| line rate, idle latency | 1000 permille; at most 16 cycles | 1000; 12 | 1000; 12 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (e320e6e) | SIGNOFF FAIL in r18 |
 
 ## Releases
 
-| release | what it is | commit, run | how it is built |
+| release | what it is | commit and run | how to build it |
 |---|---|---|---|
-| 1.0 | the block as specified; INIT_CREDITS takes any value | ea5e771 (tag `release-1.0`), r14; rebuilt unchanged in r16 | `make finish`, final database in `build/flow/results/` |
-| 1.1 | 1.0 with a write of INIT_CREDITS below 5 refused with SLVERR, made as a functional ECO on the 1.0 final database | tag `release-1.1`, r16 | `make eco1` after 1.0, final database in `build/eco1/results/` |
+| 1.0 | the block as specified; INIT_CREDITS takes any value | ea5e771, r14 (rebuilt in r16) | check out 87095d9, `make finish` |
+| 1.1 | 1.0 with a write of INIT_CREDITS below 5 refused with SLVERR, made as a functional ECO on the 1.0 final database | e320e6e, r16 | check out 87095d9, `make finish eco1` |
+| 1.2 | 1.1's function, with the rule in the RTL, rebuilt by the whole flow with the hold repair at its cause; a drop-in replacement for 1.1 (same ports, pin positions and order, outline and macro placement) | cd7cf98, r18 (not signed off) | `make signoff` on main |
 
-In 1.1 a write to INIT_CREDITS with `s_axi_wstrb[0]` at 1 and `s_axi_wdata[5:0]` below 5
-gets SLVERR and changes no bit, during traffic and in reset too. Every other access
-behaves as in 1.0, which took any value, so that a pool below 5 left longer packets
-waiting for ever. The interface document marks each 1.1 outcome and names the 1.0
-difference. The 1.0 RTL, testbench and test vectors are locked and its scripts are
-unchanged, so `make finish` still builds the 1.0 database. The 1.1 RTL and testbench
-changes are the patches `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-sources`
-applies to a copy under `build/eco1`. The specification's section *Release 1.1* gives the
-method, and [runs/r16-eco1.rst](runs/r16-eco1.rst) the record.
+At commit 87095d9, `make signoff` builds and signs off 1.0 and 1.1 (r16: SIGNOFF PASS,
+28 and 29 passed). Their targets, figures and build history are in
+[runs/releases-1.0-1.1.md](runs/releases-1.0-1.1.md). The repository holds no tags;
+each release is named by its commit.
 
-| figure | 1.0 (r14, again in r16) | 1.1 (r16, commit e320e6e) |
-|---|---|---|
-| logic difference | `-` | 7 registers (`u_ctl_regs.init_credits[0..5]`, `u_ctl_regs.s_axi_bresp[1]`) |
-| cells added, removed, moved, resized (goals: at most 40 added, 0 moved) | `-` | 10, 0, 0, 0 (sign-off's frozen compare of ports, pins, pin order, outline, placement and clock tree passes) |
-| nets rerouted (goal: at most 100) | `-` | 77 in sign-off's count; the stage removed the wires of 25, and the router moved neighbours' |
-| ECO stage time | `-` | about 25 minutes: patch 3, placement and routing about 19 (detailed route 17.4), extraction 1, GDS 2.5 |
-| detailed route | 0 violations | 0 violations |
-| setup slack in sign-off, worst | +9.8 ps (func, SS) | +9.9 ps (func, SS); every mode and corner within 0.7 ps of 1.0 (goals: 1.0 less 2 ps) |
-| hold slack in sign-off, worst | +4.9 ps (shift, FF); func +7.2 ps at FF | +4.9 ps (shift, FF); func +7.2 ps at FF |
-| trunk spread, clk_core insertion and skew at SS | 8.6 ps, 347.4 ps, 35.9 ps | 8.6 ps, 347.6 ps, 35.8 ps ([excerpt](runs/r16-eco1-trunk-report.txt)); FF also passes |
-| link skew at SS, worst | 66.5 ps (`clk_lnk2`) | 66.5 ps (`clk_lnk2`) |
-| power, static drop | 146.371 mW, 1.76% | 146.372 mW, 1.76% |
-| scan shift on the final netlist | 16 chains, 1,520 cycles, pass | 16 chains, 1,520 cycles, pass |
-| four-state check (RTL) | 4,582 samples, 0 unknown | 4,582 samples, 0 unknown (patched RTL) |
-| SLVT share | 0.9% (918 of 104,554) | 0.9% (918 of 104,564) |
-| bench, mutants, coverage | 20 of 20; 30 of 30 and 17 of 20; 100% | 20 of 20 (`registers` checks the new rule); 30 of 30 and 17 of 20; 100% |
-| testbench runs with the directed cases (`make test`, `make eco1-test`) | 19 of 19 | 20 of 20 (`init_credits_min` added); the new checks fail on the 1.0 RTL |
-| sign-off | SIGNOFF PASS (r14); r16: 27 passed and `rtl` passed alone | **SIGNOFF PASS**, 30 passed, in the release run on e320e6e (r16 build) |
+## What is open
 
-**Sign-off of 1.1.** The r16 run of `signoff/reedmace_xbar_eco1.toml` passed 27 checks and
-all its goals. Its `rtl` check was killed for memory while the 1.0 run shared the machine,
-and its `frozen` check failed only on a fill-cell exception that matched nothing. After
-the exception was removed, `rtl` and `frozen` passed alone. **Release 1.1** is commit
-e320e6e (tag `release-1.1`): `signoff run signoff/reedmace_xbar_eco1.toml --release` on
-its tree and the r16 build gave `SIGNOFF PASS reedmace_xbar_eco1: 30 passed`, with every
-goal (20 of 20) and every recorded figure (17 of 17) met. The 1.1 hand-off views were
-written from the r16 database, and `make eco1-compare-views` passes (2,807 LEF pins, 61
-supply shapes, Liberty within 5 ps of the database at each corner). The commits after
-e320e6e change only documents and the patch finder's self-test rule.
-
-## Targets and results of 1.0
-
-The block is **signed off**: `make signoff` in run r14 (commit 38a2018) gave
-`SIGNOFF PASS reedmace_xbar: 28 passed` and passed every one of the project's own checks.
-**Release 1.0** is commit ea5e771: `signoff run signoff/reedmace_xbar.toml --release` on
-its tree and the r14 build gave `SIGNOFF PASS reedmace_xbar: 29 passed`, with every main
-figure within its bar of `runs/signoff.csv` (record, 17 of 17). Run r16 rebuilt 1.0 from
-an empty folder on a new machine with the same figures (its sign-off run passed 27
-checks, and its `rtl` check, killed for memory in that run, passed alone). The commits
-after ea5e771 leave the 1.0 stages' inputs unchanged. They add release 1.1, move the
-shared sign-off settings to `signoff/reedmace_xbar.common.toml` and name the HASH_SEL
-source flops of the qualified crossing, which the r16 run's `crossings` check passed.
-`signoff run signoff/reedmace_xbar.toml --release` on commit 103c203 and the r16 build
-gave `SIGNOFF PASS reedmace_xbar: 29 passed`, record 17 of 17, so 1.0 stays signed off
-with the new settings files.
-Each figure names the commit and the run that gave it. The runs are recorded under
-[runs/](runs/runs.rst), and the sign-off run's figures are in `runs/signoff.csv`.
-
-**RTL freeze.** The 1.0 RTL is frozen at commit 203828a and locked. Release 1.1 changes it
-only through `eco/rtl.patch`, applied to a copy.
-
-| target | limit | measured | commit, run |
-|---|---|---|---|
-| line rate, uniform one-flit reads on all links | 1000 permille | 1000 permille | 203828a, sign-off bench ([r02](runs/r02-bench-mutants.rst)); again in the r10 sign-off run |
-| idle latency, link port to vault port | at most 16 core cycles | 12 core cycles | 203828a, r02; again in the r10 sign-off run |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 17 of 20 in the r14 sign-off run (r02: 30 of 30 and 18 of 20, seed 2: 27 and 17); three control survivors listed below | 38a2018, r14; 3adba25, r02 |
-| coverage | 90% of lines and branches | lines 100%, branches 100% with the one listed exclusion (r02: 99.4% of branches without it) | 38a2018, r14 sign-off run; in CI |
-| directed interface cases | each meeting of requests has an outcome in the interface document and a run | 7 of 7 pass in `make test` (19 testbench runs with the bench, and 39 reference-model checks: `58 passed, 0 failed`); outside the sign-off bench, which accepts at most twelve runs (a sign-off run with 18 failed its design check on that count). The seventh, `link_reset_after_tail`, runs the scenario of review row DR-21 on the block, but it also passes with the read-pointer wait removed, because in RTL simulation the read-pointer copies never trail flush done | 97d2cd6; r12 sign-off attempt |
-| cells at synthesis | about 50,000 (estimate), 100,000 ceiling | 93,368 standard cells at `OQ_DEPTH` 1 (sign-off's `synth_cells`), **far above the estimate**; the synthesis report's 93,384 also counts the 16 macros | 203828a, [r01](runs/r01-oq-depth.rst); r14 sign-off run |
-| `OQ_DEPTH` | 1 to 3, nearest 50,000 cells | 1 | r01 |
-| outline, and the die-area goal | 2:1, vault edge long; at most 35,900 um2 | die 266.436 x 134.730 um (35,897 um2), core 263.736 x 132.030 um, now fixed in the floorplan script | 8f93e46; fb98c86, r11 |
-| starting utilization | 46% | 45.9% of cells and macros at floorplan, 48.5% placed, 53% on the final database (18,523 um2) | 38a2018, r14, `make check-floorplan` |
-| band utilization | at most about 55% | south 39.7%, macro row 10.6%, north 48.2% (placed) | 38a2018, r14, `make check-floorplan` |
-| scan chains | one domain each, at most 1,200 flops, 16 ports | 16 chains, longest 1,038; shift simulation passed every chain (1,520 shift cycles) on the final netlist | 38a2018, r14, `make signoff` |
-| SLVT share | at most 25% of cells | 0.9% (918 of 104,554) on the final database | 38a2018, r14, `make signoff` |
-| four-state reset check | no unknown control output | passes (4,582 samples, 0 unknown) | 38a2018, r14, `make signoff` |
-| trunk arrival spread at the eight gates | 30 ps | 8.6 ps at SS and 8.3 ps at FF on the final database and its SPEF ([excerpt](runs/r14-trunk-report.txt)) | 38a2018, r14, `make signoff` |
-| insertion delay, clk_core and link clocks / clk_ctl | 350 ps / 420 ps | clk_core 347.4 ps at SS (2.6 ps to spare), links at most 218.6 ps, clk_ctl 370.3 ps, on the final database and its SPEF | 38a2018, r14, `make signoff` |
-| skew per domain | 80 ps | clk_core 35.9 ps, clk_ctl 40.4 ps, links at most 66.5 ps at SS (70.4 ps at FF), on the final database and its SPEF; `clk_lnk2`'s figure comes from one long level-3 net of its own tree (cause in the [r14 record](runs/r14-eco-splits.rst)) | 38a2018, r14, `make signoff` |
-| clk_core flops behind regional gates | at least 60% | 67.3% (5,336 of 7,923) | 38a2018, r14 |
-| setup and hold after the clock tree (estimated wires) | no negative slack | setup met with a 20 ps margin at SS, hold +14.2 ps or more at FF; shift-mode hold +17.1 ps after its repair, 0 slew and 0 capacitance violations | 463eba5, r13 (stage kept in r14) |
-| setup and hold after global route and repair | no negative slack | worst setup +40.0 ps at SS (40 ps margin), hold +10.3 ps at FF, overflow 0, 961,908 um of wire | 463eba5, r13 (stage kept in r14) |
-| detailed route | no marker | 0 violations (1 h 51 min at 14 threads, 40.2 GB peak); the ECO stage routed the changes of both its rounds (203 nets) in one detailed route with 0 violations (42 min), and took 63 min in all (r13: 1 h 50 min) | 463eba5, r13; 38a2018, r14 |
-| setup and hold, routed and extracted (own extraction) | no negative slack | functional setup +9.9 ps at SS, hold +3.6 ps; 45 slew pins on two nets, whose loads the ECO stage split into 9 parts; 8 register clock pins over 57 ps at TT, moved to a new leaf buffer; shift-mode hold -32.4 ps, repaired with 95 hold buffers | 38a2018, r14 |
-| setup and hold in sign-off, every mode and corner | no negative slack | passes (39 of 39 items): worst setup +9.8 ps at SS, worst hold +4.9 ps (shift mode, FF), functional hold +7.2 ps at FF | 38a2018, r14 sign-off run |
-| slew, capacitance and port buffers in sign-off | Liberty's limits; 60 ps on clock pins at TT | pass: worst data slew 282 ps at SS against 320 ps, worst register clock slew 43.8 ps at TT against 60 ps (r13: 353.9 ps and 64.2 ps, both failed) | 38a2018, r14 sign-off run |
-| static IR drop | 2% per rail | 1.51% on VDD and 1.76% on VSS at 146.4 mW (r10: 3.04% and 3.38%) | 38a2018, r14 sign-off run |
-| DRC and LVS | no error beyond a stock block's | both pass | 38a2018, r14 sign-off run |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes | all written from the r14 final database, each Liberty corner in a session of its own; `make compare-views` passes: LEF pins equal to the database (2,807), Liberty setup and hold equal and clock to output within 4.3 ps at SS, 3.1 ps at TT and 2.5 ps at FF | 38a2018, r14 |
-| sign-off | `SIGNOFF PASS` | **SIGNOFF PASS**, 28 checks pass, 6 not applicable with their reasons; `signoff/pending` holds no row; `make signoff` ended `7 passed, 0 failed` | 38a2018, r14 sign-off run, `runs/signoff.csv` |
-
-What is closed: the specification and review table, the Murphi models, the reference model,
-the full RTL at `OQ_DEPTH` 1 and its freeze, the testbench with both goals met and the
-directed interface cases, mutants and coverage (in CI), the constraints of both modes and
-their written reasons, the flow from synthesis to GDS from committed files with its ECO
-stage, the sign-off (SIGNOFF PASS in r14, with every clock target of the trunk report met at
-SS and FF on the final database and its SPEF), the hand-off views of r14 and their
-comparison with the database, and the project's own checks with their self-tests on broken
-inputs. For 1.1: the RTL and testbench patches, the patch finder and its self-test, the ECO
-stage, the 1.1 sign-off configuration with its frozen table and goals, the release run
-(SIGNOFF PASS, 30 passed), the own checks on the 1.1 database and its views.
-
-How r14 was built: `make signoff` ran at commit 38a2018 in the build folder of run r13, which
-`make signoff` had built from an empty folder at commit 463eba5. Only the ECO stage's script
-and make rule changed between the two, so the stages up to the detailed route were kept by
-their content hashes, and the ECO stage, the final database, the GDS, the sign-off command
-and the own checks ran again. A rebuild from an empty folder at commit 246dd37 (run r15, whose
-stage inputs equal those of 38a2018) wrote databases byte for byte equal to r13's at
-synthesis, placement, stitching, both tree steps, global route and its repair. Run r16
-then rebuilt every 1.0 stage from an empty folder on a new machine, to the final database
-and GDS, with routed and sign-off figures equal to r14's. The MD5 sum of the global-route
-repair database is not stable between runs of that stage, though its reports are (see the
-r14 record).
-
-What is open, and the known weaknesses:
-
-- `make signoff` at commit e0f9ae4 ran over both releases in the r16 build and ended
-  `13 passed, 0 failed`, with `SIGNOFF PASS reedmace_xbar: 28 passed` and
-  `SIGNOFF PASS reedmace_xbar_eco1: 29 passed`. That build was made from an empty folder
-  by `make finish` and `make eco1`, and the stages were kept by their hashes, so no single
-  `make signoff` has yet run from a clean checkout to both sign-offs. Two sign-off runs
-  side by side exceed the machine's memory (the `rtl` check's Yosys was killed in both),
-  and `make signoff` runs them one after the other.
-- The four-state check simulates the RTL (the patched RTL for 1.1), not the 1.1
-  netlist. The netlist of each release is simulated by sign-off's `gatesim` from random
-  starts.
-- The patch finder matches registers on random patterns and compares each changed one
-  exactly, and it checks its patch on a second set of patterns. Only sign-off's
-  equivalence check (passed on 1.1) proves the result.
-- After the ECO, the `clk_core` insertion is 347.6 ps at SS, 2.4 ps under the limit.
-
-- The `clk_core` insertion is 347.4 ps at SS against 350 ps, so any change to the tree or
-  the ECO stage's clock splits can break it. The r14 leaf buffer moved the latest
-  `g_link[2]` read leaf from 331.9 to 338.1 ps.
-- Hold margins in sign-off are small (+4.9 ps in shift mode, +7.2 ps functional). Keep
-  margin at your level, as the integration notes say.
-- The mutant draw of r14 left three control survivors: a stuck `lnk_reset & flush_seen`
-  term of a link's flush completion, and two clock-gate enables held open. The last two
-  change power only and are not visible at the ports. The first was probed with five
-  link-reset scenarios on every link (a throwaway directed case, not committed): its only
-  effect at the ports is that a link's first credit after its reset can come one link
-  cycle earlier (14 instead of 15 link cycles after the release), and the interface
-  document gives that credit a latest time but no earliest. No test of a documented rule can therefore catch
-  it, and it stays a survivor. This rests on those runs and on reasoning, not on a proof.
-- The ECO stage took 63 minutes in r14, against an aim of about 30. Its one detailed route
-  took 42 minutes for 203 nets, because the router's first two passes cover the whole
-  block however few nets changed.
-- The shift-mode repair adds 7,466 hold buffers at the clock-tree stage, most of them on
-  short scan hops within its 20 ps margin.
-- The cell count is far above the plan's estimate at every output-queue depth; the design
-  was neither padded nor cut.
-- CI took 1,296 s in the CI run of commit 2190641 (1,631 s at 6e39d19), against an aim of
-  20 minutes (1,200 s): 96 s over. On the build machine, `.ci/run` at commit 2502600 took
-  1,541 s: the flow through placement 1,285 s, then the early sign-off run on the placed
-  database 256 s. That run cannot start sooner, because on the unplaced database its
-  placement check judges one item of two, and the function checks end within the flow's
-  time (mutants 563 s). On the machine of run r16 (15 cores), `.ci/run` at commit 1c0f3d4,
-  in a clean clone with an empty HOME, passed in 792 s with the 1.1 bench step added
-  (flow 640 s, early sign-off 152 s). The CI service's own time for this commit is not
-  yet known.
+- **Not signed off.** The 1.2 sign-off run of r18 failed three checks:
+  - *drc*: the tree stage's trunk rule (0.064 um on M6, twice the minimum width) leaves
+    wrong-way M6 pieces that break M6.W.3. **1.1's database has 3 such pieces too**,
+    outside the windows that its DRC runs drew.
+  - *goals*: functional hold at FF +6.0 ps against 1.1's +7.2 ps, and cell area (below).
+  - *crossings*: a third unnamed HASH_SEL flop, now listed; the check passes alone.
+- The own trunk report fails: `clk_core` insertion 350.8 ps at SS against the 350 ps
+  limit, set by the second half of ungated group 4 in the new tree.
+- Cell area 12,912.1 um2 against the goal of 12,850, after three attempts; it stays in
+  `signoff/pending` with its reason. Hold-buffer area fell by 999 um2, but the cells
+  without hold buffers are 56 um2 larger than 1.1's after the fresh synthesis.
+- `signoff run --release` was not run on 1.2: it cannot pass with failed checks.
+- The four-state check simulates the RTL, not the netlist; netlists are covered by
+  sign-off's gatesim only.
+- Hold margins in sign-off are small (+5.7 ps in shift mode); keep margin at your level.
+- Three control mutants survive (a stuck `lnk_reset & flush_seen` term and two clock-gate
+  enables held open); the first changes only a credit's earliest time, which the
+  interface does not bound. This rests on runs and reasoning, not on a proof.
+- CI: `.ci/run` at cd7cf98 passed in a clean clone with an empty HOME in 626 s on the
+  build machine; the CI service's own time is not known here.
 
 ## Tools
 
@@ -192,9 +85,9 @@ The project needs these tools, as installed on the build machine:
 
 | tool | used for |
 |---|---|
-| `signoff` | the project's sign-off command (design, bench, coverage, mutants, timing, layout, DRC, LVS) |
+| `signoff` | the project's sign-off command (design, bench, coverage, mutants, timing, layout, DRC, LVS); only SIGNOFF PASS is signed off |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis through ORFS, then the project's own Tcl stages |
-| Yosys with `read_slang` | synthesis and equivalence of RTL edits |
+| Yosys with `read_slang` | synthesis |
 | Verilator 5 | the testbench |
 | Icarus Verilog | the four-state check |
 | KLayout | GDS and layout pictures |
@@ -210,37 +103,25 @@ this repository.
 make test
 ```
 
-It builds the testbench in Verilator and runs the twelve runs of the sign-off bench and
-the seven directed interface cases (two links to one vault, a credit at a match, register
-writes in traffic, each reset in mid-traffic, and a link reset just after two tails), runs the reference model's self-test, and ends with a line
-`N passed, M failed`. `make eco1-test` runs the patched testbench of 1.1, with its eighth
-directed case, on the patched copy. CI (`.ci/run`) starts the flow through global placement, this test
+It builds the testbench in Verilator, runs the twelve runs of the sign-off bench and the
+eight directed interface cases, runs the reference model's self-test, and ends with a line
+`N passed, M failed`. CI (`.ci/run`) starts the flow through global placement, this test
 command, and `signoff run signoff/reedmace_xbar.toml --only` with lock, design and bench,
-with coverage, and with mutants, and `signoff run signoff/reedmace_xbar_eco1.toml --only`
-with lock, design and bench on the patched copy, each in a folder of its own, side by side. Once the placed
-database is written, the constraint, macro and supply checks, the floorplan check and
-`signoff run --early` on the placed database run together. Every step's exit status and
-report are collected, and a summary table gives each step's verdict and time.
+with coverage, and with mutants, side by side; on the placed database it then runs the
+constraint, macro and supply checks, the floorplan check and `signoff run --early`, and
+ends with a table of each step's verdict and time.
 
 ## Building
 
 | command | result |
 |---|---|
-| `make synth floorplan pdn scan place` | the stages through global placement, a database under `build/flow/results/` after each |
-| `make stitch cts route eco finish gds` | scan stitching, the clock trunk and trees, the balanced scan clock with the shift-mode hold and slew repair, routing, the timing and slew ECO on the routed database (one extraction, a functional round with the clock-leaf and load splits, a shift-mode hold round, and one detailed route of the nets that changed), the final database with the thickened M8 and M9 mesh, and the GDS |
-| `make ci-flow` | synthesis through global placement with the constraint, macro and supply checks |
-| `make check-floorplan trunk-report scan-shift xcheck check-slvt` | the project's own checks (floorplan and scan targets, clock targets at SS and FF, scan shift through every chain of the final netlist, four-state simulation, SLVT share) |
-| `make compare-views` | the LEF view against the database's pins, and each Liberty view against the block's own timing at its corner |
-| `make check-floorplan-selftest trunk-report-selftest scan-shift-selftest xcheck-selftest check-slvt-selftest compare-views-selftest` | each own check run once on a broken input, which it must reject |
-| `make power-sources` | the supply feed points for the drop analysis, `signoff/power_sources.toml` (committed, generated) |
-| `make model` | both Murphi models and their counterexamples |
-| `make routed-picture` | `runs/pictures/routed.png` from the final database (committed, generated) |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of both modes under `build/views/` |
-| `make eco1-sources eco1-test` | the patched copy of the 1.1 sources under `build/eco1`, and its testbench runs |
-| `make eco1` | release 1.1 on the 1.0 final database: synthesis of the patched RTL, the patch finder, placement, routing and extraction of the patch, and its GDS, under `build/eco1/` |
-| `make eco1-views eco1-compare-views` | the hand-off views of 1.1 under `build/eco1/views/`, and their comparison |
-| `make eco1-patch-selftest` | the patch finder run once on a scope without the change, which it must refuse |
-| `make signoff` | every stage of both releases to GDS, the sign-off command on both configurations and the project's own scripts on both databases |
+| `make synth floorplan pdn scan place stitch` | the stages through scan stitching, a database under `build/flow/results/` after each |
+| `make cts route eco finish gds` | the clock trunk and trees with the chains re-linked by leaf and the tree-stage hold repairs, the shift-mode scan clock and hold repair, routing with the main functional hold repair, the routed ECO, the final database and the GDS |
+| `make views compare-views` | GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of both modes under `build/views/`, and their comparison with the database |
+| `make signoff` | every stage to GDS and the views, the sign-off command, and the project's own checks: four-state check, SLVT share, floorplan and scan targets, trunk report at SS and FF, scan shift through every chain, hold-buffer count, views |
+| `make hold-diagnosis` | the endpoints that each tree-stage hold repair takes, by path kind and clock roots |
+| `make check-floorplan-selftest trunk-report-selftest scan-shift-selftest xcheck-selftest check-slvt-selftest compare-views-selftest hold-count-selftest` | each own check run once on a broken input, which it must reject |
+| `make power-sources routed-picture model` | the supply feed points (`signoff/power_sources.toml`), `runs/pictures/routed.png` (both committed, generated), and the Murphi models |
 
 A stage is rebuilt when the content of its inputs changes. `build/` holds every result and is
 not committed.
