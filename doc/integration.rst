@@ -9,8 +9,10 @@ makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
 ``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
 interface*.
 
-The block is delivered as release 1.2. Every figure below comes from run r18, the
-build of 1.2 from an empty folder, unless another run is named.
+The block is delivered as release 1.2, which is **not signed off**: its functional hold
+at FF and its cell area miss their goals (see Open items). The clock, slack and power
+figures below come from run r19, the 1.2 database; figures that name run r14 are of
+release 1.0 and were not measured again.
 
 Release 1.2 has the function of release 1.1: a write of INIT_CREDITS below 5 gets
 SLVERR and changes nothing (see the *Reedmace-XBAR interface*), where 1.0 took any
@@ -67,7 +69,7 @@ the die edge carries only the pins, and no route of yours may cross the block.
 Clocks
 ------
 
-.. list-table:: Clock arrivals, routed and extracted (run r14)
+.. list-table:: Clock arrivals, routed and extracted (run r19)
    :header-rows: 1
    :widths: 16 14 30 22 18
 
@@ -79,18 +81,18 @@ Clocks
    * - ``clk_core``
      - 900 MHz
      - west edge, southwest corner
-     - 347.4 ps (255.8 ps at FF)
-     - 35.9 ps
+     - 349.2 ps (254.0 ps at FF)
+     - 40.3 ps
    * - ``clk_ctl``
      - 450 MHz
      - none, made on the block
-     - 370.3 ps
-     - 40.4 ps
+     - 369.4 ps
+     - 26.2 ps
    * - ``clk_lnk0`` to ``clk_lnk3``
      - 781.25 MHz
      - south edge, west end of each link port
-     - 218.6 ps at most
-     - 66.5 ps at most
+     - 197.7 ps at most
+     - 55.5 ps at most
 
 ``clk_core`` comes from the cube's core PLL. Inside the block it passes a pin buffer
 and the scan multiplexer and runs on a planned trunk to eight regional gates. Each
@@ -291,9 +293,9 @@ budgets of the interface (510 ps on the links, 610 ps on the vaults, 1,000 ps on
 AXI4-Lite and 500 ps on ``ctl_phase``) and with a minimum external delay of 0 on every
 data port, both counted from the mean clock arrival at its port registers. Keep your
 setup paths within those budgets, and keep your hold paths above 0 with a margin at your
-level, because the hold margin inside the block is small. In the r14 sign-off run the
-block's worst hold was +4.9 ps at FF (shift mode, +7.2 ps in functional mode) and its
-worst setup +9.8 ps at SS.
+level, because the hold margin inside the block is small. In the r19 sign-off run the
+block's worst hold was +5.3 ps at FF (shift mode, +7.1 ps in functional mode) and its
+worst setup +18.6 ps at SS.
 
 
 Estimates
@@ -355,5 +357,10 @@ macro. The static drop was judged at the whole 146.4 mW, and so at the higher fi
 Open items
 ----------
 
-No item of the sign-off is open. The block's ``clk_core`` insertion is 347.4 ps at SS,
-2.6 ps under its 350 ps limit, and the clock arcs of the Liberty views carry it.
+Release 1.2 is not signed off. In run r19 the sign-off command passed 27 checks and
+failed only its goals: functional hold at FF +7.1 ps against release 1.1's +7.2 ps, and
+cell area 12,913.9 um\ :sup:`2` against 12,850; both stand in the pending list. The
+block's ``clk_core`` insertion is 349.2 ps at SS, 0.8 ps under its 350 ps limit, and the
+clock arcs of the Liberty views carry it. Releases 1.0 and 1.1 carry wrong-way M6 pieces
+of their 0.064 um trunk rule that break the kit's rule M6.W.3 outside the windows their
+DRC runs drew (3 in 1.1's layout); 1.2 routes its trunk with a 0.160 um rule on M6.

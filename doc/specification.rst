@@ -856,7 +856,8 @@ database of run r16 (the hold diagnosis record).
      - The floor: 1.1's worst functional hold, +7.2 ps. In r16 the ECO's own extraction
        read the worst functional endpoint 3.6 ps below sign-off, but in r18 0.3 ps
        above it (+6.3 against +6.0 after a 6 ps repair), so the margin covers 1.1's
-       floor, r18's offset and 1 ps.
+       floor, r18's offset and 1 ps. In r19 the offset was 1.9 ps (+9.0 against
+       +7.1), so 9 ps fell 0.1 ps short; the offset is not yet bounded.
    * - global route, functional
      - 10 ps
      - The shift-mode ECO margin plus the loss to extraction at the 95th percentile. Only the

@@ -184,3 +184,75 @@ Continuous integration
 this machine while the flow ran beside it (the flow to placement and the early sign-off
 run 113 s of that; mutants 339 s). The CI service's own time for this commit is not
 known here.
+
+r19: the routed ECO again, on r18's routed database
+---------------------------------------------------
+
+Commit 49da263 changed only ``flow/eco.tcl``: the trunk nets take a rule of 0.160 um
+on M6 (a width of the layer's width table and an odd multiple of the minimum) and are
+routed again in the ECO, and the functional ECO hold margin is 9 ps. Run r19 copied the
+r18 build folder and ran ``make signoff`` on it, so the stages up to the detailed route
+were kept by their content hashes and the ECO, the final database, GDS, views, sign-off
+command and own checks ran again. It is not a build from an empty folder.
+
+::
+
+   eco: 6 trunk nets take the 0.160 um M6 rule
+   eco: func mode setup WNS 25.2 ps, hold WNS 9.0 ps after repair, new nets without parasitics
+   eco: 383 new cells, 0 resized cells, 762 nets rerouted, 0 violations after detailed route
+   PASS  crossings    9 of 9 items passed, 116 s
+   PASS  drc          3 of 3 items passed, 1103 s
+   FAIL  goals        7 of 9 items passed, 0 s
+           fail hold_slack_func_FF_ns: 0.007097 (at least 0.007209)
+           fail cell_area_um2: 12914 (at most 12850) [open: ...]
+   SIGNOFF FAIL reedmace_xbar (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   trunk: PASS clk_core insertion 349.2 ps, limit 350 ps
+   hold_count: 3345 hold buffers, 261.1 um2, of 94472 standard cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (r16)
+     - 1.2, r18
+     - 1.2, r19
+   * - hold buffers
+     - 14,239
+     - 3,314
+     - 3,345
+   * - ``cell_area_um2``
+     - 13,855.1
+     - 12,912.1
+     - 12,913.9 (goal 12,850: missed)
+   * - ``power_mw``
+     - 146.372
+     - 145.281
+     - 145.280 (split 110.21, 9.77, 16.05, 9.25, 2.21)
+   * - worst setup
+     - +9.9 ps
+     - +18.7 ps
+     - +18.6 ps
+   * - worst hold, shift / functional (FF)
+     - +4.9 / +7.2 ps
+     - +5.7 / +6.0 ps
+     - +5.3 / +7.1 ps (functional missed by 0.1 ps)
+   * - ``clk_core`` insertion at SS; trunk spread
+     - 347.6 ps; 8.6 ps
+     - 350.8 ps; 12.4 ps
+     - 349.2 ps (within the limit, above 1.1's); 17.7 ps
+   * - DRC, crossings
+     - pass
+     - fail, fail
+     - pass, pass
+   * - ports, pins, outline, macros
+     - r16
+     - equal to 1.1's
+     - equal to 1.1's
+
+The new trunk rule left 22 wrong-way M6 pieces of 0.160 um on the trunk, which the deck
+passed in its windows. The functional margin of 9 ps gave +7.1 ps in sign-off, because
+the ECO's own extraction read the worst functional endpoint 1.9 ps above sign-off this
+time (r18: 0.3 ps). That goal and the cell area stay in ``signoff/pending`` (commit
+after 49da263), so a sign-off run on this database would now end OPEN, not PASS; it was
+not run again. ``make signoff`` own checks on r19: trunk report at SS and FF, scan shift,
+SLVT share, floorplan, four-state check and hold count passed.

@@ -224,3 +224,15 @@ produce the figure.
      - 0 router violations; 4 deck markers (M6.W.3)
      - 12,912 (cell area in sign-off)
      - *Release 1.2 from an empty build folder*
+   * - r19
+     - 49da263
+     - the routed ECO onward again on r18's routed database (new trunk rule on M6,
+       functional ECO hold margin 9 ps), views, sign-off command (SIGNOFF FAIL: goals
+       only) and the own checks
+     - +18.6 in sign-off
+     - 0 in sign-off
+     - +5.3 (shift mode, FF, sign-off); functional +7.1
+     - 0
+     - 0 router violations, DRC pass
+     - 12,914 (cell area in sign-off)
+     - *Release 1.2 from an empty build folder* (section on r19)
