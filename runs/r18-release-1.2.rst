@@ -253,6 +253,15 @@ The new trunk rule left 22 wrong-way M6 pieces of 0.160 um on the trunk, which t
 passed in its windows. The functional margin of 9 ps gave +7.1 ps in sign-off, because
 the ECO's own extraction read the worst functional endpoint 1.9 ps above sign-off this
 time (r18: 0.3 ps). That goal and the cell area stay in ``signoff/pending`` (commit
-after 49da263), so a sign-off run on this database would now end OPEN, not PASS; it was
-not run again. ``make signoff`` own checks on r19: trunk report at SS and FF, scan shift,
-SLVT share, floorplan, four-state check and hold count passed.
+d536abd). ``signoff run signoff/reedmace_xbar.toml`` on the r19 database with those rows
+then gave::
+
+   OPEN  goals        7 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN reedmace_xbar (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That run was outside ``make signoff``. ``make signoff`` on r19 ended ``8 passed, 1 failed``:
+the sign-off command failed (goals), and the four-state check, SLVT share, floorplan
+check, trunk report at SS and FF, scan shift, hold count (``hold_count: PASS 3345 hold
+buffers, at most 7119``) and the views comparison passed. ``make hold-count-selftest``
+rejected a bar of 10 buffers.

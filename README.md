@@ -21,8 +21,9 @@ behaviour in [doc/interface.rst](doc/interface.rst), the integration notes in
 **Release 1.2 is not signed off.** Run r18 built it with one `make signoff` from an empty
 build folder (commit cd7cf98): SIGNOFF FAIL on crossings, DRC and two goals. Run r19
 (commit 49da263) ran the routed ECO again on r18's routed database with a new trunk rule
-and ECO hold margin: 27 checks pass, and only the goals fail, the functional hold by
-0.1 ps and the cell area by 64 um2; both are in `signoff/pending`. Records:
+and ECO hold margin: the goals alone miss, the functional hold by 0.1 ps and the cell
+area by 64 um2. With both in `signoff/pending`, sign-off on r19 gives `SIGNOFF OPEN
+reedmace_xbar: 28 passed; open: goals` (record 17 of 17). Records:
 [r17 hold diagnosis](runs/r17-hold-diagnosis.rst), [r18 and r19](runs/r18-release-1.2.rst).
 
 | target | limit or goal | 1.1 (r16, e320e6e) | 1.2 (r19, 49da263) |
@@ -39,7 +40,7 @@ and ECO hold margin: 27 checks pass, and only the goals fail, the functional hol
 | scan shift, four-state check, SLVT share, floorplan and scan check | pass | pass | pass |
 | ports, pin shapes and order, outline, macro placement | equal to 1.1 | `-` | equal |
 | bench, coverage, mutants; line rate, idle latency | pass; 1000 permille, 16 cycles | pass; 1000, 12 | pass; 1000, 12 |
-| sign-off | SIGNOFF PASS | PASS | FAIL on goals (r19) |
+| sign-off | SIGNOFF PASS | PASS | OPEN: 28 passed, goals open (r19) |
 
 ## Releases
 
