@@ -852,12 +852,14 @@ database of run r16 (the hold diagnosis record).
        ECO's own extraction read the worst shift endpoint 0.3 ps above sign-off (r16),
        so 6 ps keeps it at or above 1.1's.
    * - routed ECO, functional
-     - 9 ps
+     - 11 ps
      - The floor: 1.1's worst functional hold, +7.2 ps. In r16 the ECO's own extraction
        read the worst functional endpoint 3.6 ps below sign-off, but in r18 0.3 ps
-       above it (+6.3 against +6.0 after a 6 ps repair), so the margin covers 1.1's
-       floor, r18's offset and 1 ps. In r19 the offset was 1.9 ps (+9.0 against
-       +7.1), so 9 ps fell 0.1 ps short; the offset is not yet bounded.
+       above it (+6.3 against +6.0 after a 6 ps repair) and in r19 1.9 ps above it
+       (+9.0 against +7.1 after a 9 ps repair, 0.1 ps short of the floor). The ECO
+       times the nets that it changes on wire estimates until sign-off extracts
+       them, so the offset moves from run to run. The margin is the floor and
+       twice the largest offset seen on the optimistic side (2 x 1.9 ps).
    * - global route, functional
      - 10 ps
      - The shift-mode ECO margin plus the loss to extraction at the 95th percentile. Only the

@@ -163,11 +163,11 @@ if {$mode eq "func"} {
 }
 
 # Hold repair margin of the routed ECO
-# The specification's ECO margins (9 ps functional, 6 ps shift) keep
+# The specification's ECO margins (11 ps functional, 6 ps shift) keep
 # sign-off's worst hold at or above release 1.1's in each mode. The HB delay
 # cells are freed for the hold repairs only (hold_repair.tcl).
 source flow/hold_repair.tcl
-set eco_hold_margin [expr {$mode eq "func" ? 9.0 : 6.0}]
+set eco_hold_margin [expr {$mode eq "func" ? 11.0 : 6.0}]
 set hold_slack [expr {$hold_slack - $eco_hold_margin}]
 
 # Count slew and load violations with the scan pins free

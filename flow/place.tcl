@@ -87,6 +87,63 @@ foreach link {0 1 2 3} {
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
+# Share one tie among each macro's write-mask pins
+# The VOQ RAM ties all 64 write-mask inputs of its macro high, and the split
+# above gives each of those pins a tie cell of its own: 1,024 of the 1,057
+# tie cells in r19 (44.8 um2). The 64 pins lie next to each other on the
+# macro's pin edge (9.1 um), and the kit's tie cells have no timing arc and
+# no load limit, so the tie beside the middle pin drives all 64 and the other
+# 63 ties and their nets are removed.
+set shared_ties 0
+set removed_ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^wmask_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+      lappend pins [list $bit $iterm]
+    }
+  }
+  if {[llength $pins] != 64} {
+    error "place: [$inst getName] has [llength $pins] write-mask pins, not 64"
+  }
+  set pins [lsort -integer -index 0 $pins]
+  # Each pin must be on a net of its own with one tie as the only driver
+  set ties {}
+  foreach entry $pins {
+    set net [[lindex $entry 1] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 0 || [llength [$net getITerms]] != 2} {
+      error "place: [$inst getName] write-mask pin [lindex $entry 0] is not on a net of one tie"
+    }
+    set tie ""
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getName] ne [$inst getName]} {
+        set tie [$other getInst]
+      }
+    }
+    if {$tie eq "" || [[$tie getMaster] getName] ne "TIEHIx1_ASAP7_75t_L"} {
+      error "place: [$inst getName] write-mask pin [lindex $entry 0] is not driven by a TIEHI cell"
+    }
+    lappend ties $tie
+  }
+  set keep_net [[lindex $pins 32 1] getNet]
+  foreach entry $pins tie $ties {
+    set iterm [lindex $entry 1]
+    set net [$iterm getNet]
+    if {[$net getName] eq [$keep_net getName]} continue
+    $iterm disconnect
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    $iterm connect $keep_net
+    incr removed_ties
+  }
+  incr shared_ties
+}
+puts "place: $shared_ties macro write-mask ties shared, $removed_ties tie cells removed"
+if {$shared_ties != 16} {
+  error "place: $shared_ties macros with shared write-mask ties, not 16"
+}
+
 # Repair slew and long nets
 # Lift the case analysis on scan_en and scan_clk for this repair, because
 # repair leaves a constant net alone. scan_en's 12,700 loads then get a tree,
