@@ -4,7 +4,10 @@ Reedmace-XBAR design review
 The specification, with its floorplan and clocking, was reviewed against the
 requirements before design work by working concrete cases through it. A second review
 worked through the behaviour settled after that in the same way. Rows DR-20 to DR-22 are
-faults that the Murphi models found in the settled behaviour. Each row gives the failing
+faults that the Murphi models found in the settled behaviour. Rows DR-23 to DR-25
+come from a review of release 1.2's leaf rule (section *Clocking* of the
+specification: a wide leaf is cut into two leaves at the depth of the others), which
+read only the requirements and the changed plan. Each row gives the failing
 case, its severity, the fix or the reason for none, and the testbench run, Murphi model,
 RTL assertion or flow run that covers it. The table names the checks, and their results
 are kept in the run records.
@@ -204,3 +207,34 @@ are kept in the run records.
        every ingress acknowledges the hold, so the hold outlasts the link round trip.
      - ``model/credits.m``, run reset_core (assertion in mid-traffic). A pulse of the
        minimum width is not run yet.
+   * - DR-23
+     - A regional gate, the ``clk_ctl`` gate or an inverter drives a wide leaf's
+       registers directly. Replacing the leaf's driver by two buffers from its input
+       would run gated registers ungated, put ``clk_ctl`` registers on ``clk_core``, or
+       flip the clock.
+     - high
+     - Only a buffer that the tree builder placed (``clkbuf_*``, a BUF master) is
+       replaced. The flow's own trunk, branch, delay and split buffers keep their
+       leaves, whose parts hang below them, and gates and inverters are never cut.
+     - tree-stage log (each split names the removed buffer), trunk report (gated
+       share of ``clk_core`` flops, insertion per clock), sign-off crossings
+   * - DR-24
+     - A split adds one BUFx12f input and the wire to two centroids to the parent
+       net, so the parent's other leaves arrive later. The balancing step only adds
+       delay, and ``clk_core`` insertion was 0.8 ps under its 350 ps limit in r19.
+     - high
+     - Not changed. Four ``clk_core`` leaves of r19's tree span more than 60 um, and
+       the late leaf that the old rule made (22 ps over its branch's mean) is removed.
+       The run that first uses the rule must show the insertion at SS.
+     - trunk report at SS and FF of the first run with the rule
+   * - DR-25
+     - One cut leaves a part wider than 60 um (a square leaf of 45 x 45 um gives two
+       parts of 67.5 um), or the routed ECO moves clock pins over 57 ps at TT to a new
+       buffer one level below their leaf.
+     - medium
+     - Not changed. The cut only shortens the leaf's wires, and clock slew at TT is
+       held by the routed ECO's own check and sign-off. The ECO's moved pins are one
+       level deeper, which was 7 pins of a link-clock leaf in r19 (link insertion
+       under 200 ps against 350).
+     - tree-stage log (spans of each split), routed ECO log (moved pins), sign-off
+       clock slew

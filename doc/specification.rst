@@ -307,15 +307,30 @@ link's read-side registers into a 20 um band above its macros after global place
 
 Sign-off limits the slew at register clock pins to 60 ps at TT. A leaf buffer drives
 its registers through wires on M2 to M5, whose resistance sets the slew at the far pins
-more than the driver does. The tree stage therefore cuts any leaf whose registers span
-more than 85 um (width plus height) at its widest gap and gives each part its own buffer
-(run r12: one ``clk_ctl`` leaf at 67.9 ps). A narrower leaf can still miss once routed,
+more than the driver does. A wide leaf also arrives late at its far registers, up to
+13 ps after its buffer in run r19. The tree stage therefore cuts any leaf whose registers
+span more than 60 um (width plus height) in two along its longer side, at the widest gap
+between its first and last quarter of registers (run r12: one ``clk_ctl`` leaf at
+67.9 ps). Each part gets its own buffer at its centroid, driven from the leaf buffer's
+input, and the leaf buffer is removed, so that both parts keep the depth of the other
+leaves. Until release 1.2 the parts hung one level below the kept leaf buffer. In run r19
+that put one branch 6 leaf (29 registers over 19.8 x 68.6 um) 22 ps after its branch's
+mean, and it set the ``clk_core`` insertion (349.2 ps). Only a buffer that the tree
+builder placed is replaced. A leaf driven by one of the flow's own trunk, branch, delay
+or split buffers keeps it, and its parts hang below it, and a gate is never cut. A narrower leaf can still miss once routed,
 when its route reaches a few registers by a detour (run r13: eight ``g_link[2]`` read
 registers at 64.2 ps, reached over about 60 um of wire, half of it on M2 and M3, from a
 buffer 34 um away). The ECO stage reads the routed database's own extraction at TT, and moves every
 register clock pin over 57 ps to a new leaf buffer at those registers' centroid. The
 3 ps below the limit cover the difference between the stage's extraction and
 sign-off's, which was 0.2 ps on that leaf.
+
+Signal slew is limited to 320 ps at SS by the kit's views. The global-route stage
+repairs it with a 22% margin, a limit of 250 ps on its wire estimates. In run r19 the
+extracted slew of every net estimated above 200 ps was at most 1.27 times the estimate
+(330 nets), so such a net stays under 320 ps once routed, and the routed ECO repairs
+any net that still misses. Releases up to 1.2's run r19 used 30%, which inserted 781
+buffers in 403 nets on r19's global route, against 381 in 209 nets at 22%.
 
 
 Resets and modes

@@ -456,11 +456,18 @@ puts "cts: $index macro clock buffers"
 # Split wide leaf nets
 # A small tree's top level can drive registers directly over more than the
 # cluster diameter. Its far pins then miss the 60 ps clock slew limit at TT
-# (r12: one clk_ctl leaf, ten registers over 76 x 37 um, 67.9 ps). A leaf
-# net whose registers span more than split_span um, as width plus height, is
-# cut at the widest gap along its longer side. Each part gets its own buffer
-# at its centroid, so that every register of the leaf keeps the same depth.
-set split_span 85.0
+# (r12: one clk_ctl leaf, ten registers over 76 x 37 um, 67.9 ps), and a wide
+# leaf arrives late at its far registers. A leaf net whose registers span
+# more than split_span um, as width plus height, is cut in two along its
+# longer side, at the widest gap between its first and last quarter of
+# registers. Each part gets its own buffer at its centroid, driven from the
+# leaf buffer's input, and the leaf buffer is removed, so that the two parts
+# stay at the depth of the other leaves. Run r19 cut one branch 6 leaf (29
+# registers over 19.8 x 68.6 um) a level deeper instead: those registers
+# arrived 22 ps after the branch's mean and set the clk_core insertion
+# (349.2 ps). The span of 60 um takes the four widest clk_core leaves of r19
+# (66.7 to 79.3 um, up to 13 ps from leaf buffer to register).
+set split_span 60.0
 set split_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set wide_nets {}
 foreach net [$block getNets] {
@@ -476,7 +483,7 @@ foreach net [$block getNets] {
       incr others
     }
   }
-  if {$others || [llength $sinks] < 2} continue
+  if {$others || [llength $sinks] < 4} continue
   set points {}
   foreach iterm $sinks {
     lappend points [list $iterm {*}[pin_location $iterm]]
@@ -492,27 +499,51 @@ foreach net [$block getNets] {
 set split_cells 0
 foreach entry $wide_nets {
   lassign $entry net points axis width height
+  set leaf [[$net getFirstOutput] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    error "cts: leaf buffer [$leaf getName] of [$net getName] has no input net"
+  }
+  # A leaf driven by one of the project's own buffers (trunk, branch, delay)
+  # keeps its driver, and its parts hang one level below it
+  set sibling [string match clkbuf_* [$leaf getName]]
+  if {!$sibling} {
+    set parent $net
+  }
   set points [lsort -real -index $axis $points]
-  set cut 0
+  set count [llength $points]
+  set first [expr {max(1, $count / 4)}]
+  set last [expr {min($count - 1, $count - $count / 4)}]
+  set cut $first
   set widest -1.0
-  for {set i 1} {$i < [llength $points]} {incr i} {
+  for {set i $first} {$i <= $last} {incr i} {
     set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
     if {$gap > $widest} {
       set widest $gap
       set cut $i
     }
   }
+  set net_name [$net getName]
+  set leaf_name [$leaf getName]
   foreach part [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]] {
     set iterms [lmap point $part {lindex $point 0}]
     lassign [centroid $iterms] x y
-    set output [clock_buffer clock_split[incr split_cells] $split_master $x $y $net]
+    set output [clock_buffer clock_split[incr split_cells] $split_master $x $y $parent]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $output
     }
   }
-  puts [format "cts: split %s, %d registers over %.1f x %.1f um, at a gap of %.1f um" \
-    [$net getName] [llength $points] $width $height $widest]
+  if {$sibling} {
+    if {[llength [$net getITerms]] != 1} {
+      error "cts: $net_name keeps [expr {[llength [$net getITerms]] - 1}] loads after its split"
+    }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+  puts [format "cts: split %s, %d registers over %.1f x %.1f um, into %d and %d at a gap of %.1f um, %s" \
+    $net_name $count $width $height $cut [expr {$count - $cut}] $widest \
+    [expr {$sibling ? "$leaf_name removed" : "below $leaf_name"}]]
 }
 puts "cts: $split_cells split buffers"
 
