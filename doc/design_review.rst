@@ -226,7 +226,8 @@ are kept in the run records.
      - Not changed. Four ``clk_core`` leaves of r19's tree span more than 60 um, and
        the late leaf that the old rule made (22 ps over its branch's mean) is removed.
        The run that first uses the rule must show the insertion at SS.
-     - trunk report at SS and FF of the first run with the rule
+     - trunk report at SS and FF of run r20, the first with the rule: ``clk_core``
+       insertion 342.3 ps at SS (r19: 349.2 ps)
    * - DR-25
      - One cut leaves a part wider than 60 um (a square leaf of 45 x 45 um gives two
        parts of 67.5 um), or the routed ECO moves clock pins over 57 ps at TT to a new

@@ -9,10 +9,8 @@ makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
 ``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
 interface*.
 
-The block is delivered as release 1.2, which is **not signed off**: its functional hold
-at FF and its cell area miss their goals (see Open items). The clock, slack and power
-figures below come from run r19, the 1.2 database; figures that name run r14 are of
-release 1.0 and were not measured again.
+The block is delivered as release 1.2, signed off in run r20. The clock, slack and
+power figures below come from that run's database.
 
 Release 1.2 has the function of release 1.1: a write of INIT_CREDITS below 5 gets
 SLVERR and changes nothing (see the *Reedmace-XBAR interface*), where 1.0 took any
@@ -69,7 +67,7 @@ the die edge carries only the pins, and no route of yours may cross the block.
 Clocks
 ------
 
-.. list-table:: Clock arrivals, routed and extracted (run r19)
+.. list-table:: Clock arrivals, routed and extracted (run r20)
    :header-rows: 1
    :widths: 16 14 30 22 18
 
@@ -81,18 +79,18 @@ Clocks
    * - ``clk_core``
      - 900 MHz
      - west edge, southwest corner
-     - 349.2 ps (254.0 ps at FF)
-     - 40.3 ps
+     - 342.3 ps (251.2 ps at FF)
+     - 46.6 ps
    * - ``clk_ctl``
      - 450 MHz
      - none, made on the block
-     - 369.4 ps
-     - 26.2 ps
+     - 349.7 ps
+     - 15.3 ps
    * - ``clk_lnk0`` to ``clk_lnk3``
      - 781.25 MHz
      - south edge, west end of each link port
-     - 197.7 ps at most
-     - 55.5 ps at most
+     - 201.2 ps at most
+     - 52.3 ps at most
 
 ``clk_core`` comes from the cube's core PLL. Inside the block it passes a pin buffer
 and the scan multiplexer and runs on a planned trunk to eight regional gates. Each
@@ -176,7 +174,7 @@ placement order, re-linked one clock leaf at a time once the tree is built (same
 and ends), and never end on a synchronizer's first stage, and synchronizer flops are
 left out of them. Every scan flop drives its chain from an inverting output, and a
 chain of odd length therefore shows its input inverted. The chain list that stitching
-writes gives the domain, length and end flops of each chain. In run r14 the longest
+writes gives the domain, length and end flops of each chain. In run r20 the longest
 chain held 1,038 flops, and the shift simulation passed every chain in 1,520 cycles on
 the final netlist.
 
@@ -222,9 +220,8 @@ your rows.
 Sign-off takes the feed points as ideal sources, and the block's static drop is
 therefore counted from its M9 straps. The drops of the two levels add. Leave the block
 2% of the supply on each rail (14 mV at the typical 0.7 V), and keep the drop of your
-grid up to those straps within the chip budget less that share. In run r14 the block
-measured 1.51% on VDD (10.5 mV) and 1.76% on VSS (12.3 mV) at 146.4 mW, within its
-share.
+grid up to those straps within the chip budget less that share. In run r20 the block
+measured at most 1.76% (12.3 mV, the worse rail) at 145.3 mW, within its share.
 
 
 Hand-off views
@@ -253,14 +250,14 @@ Hand-off views
      - Arrival of ``clk_core`` at each regional gate and at the leaves, at SS and FF
 
 ``make views`` wrote the eleven files of these views, all but the trunk report, from
-the final database of run r14. Each Liberty view was written in a separate session
+the final database of run r20. Each Liberty view was written in a separate session
 from the extracted parasitics of its corner, because with several corners loaded every
 view took the slow corner's clock to output, which would hide hold misses at your
 level. Time each corner with the view of that corner, and use only views of the final
 database, because the clock latency of an earlier database differs from the routed
 one.
 
-``make compare-views`` checked the r14 views against the final database:
+``make compare-views`` checked the r20 views against the final database:
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +290,9 @@ budgets of the interface (510 ps on the links, 610 ps on the vaults, 1,000 ps on
 AXI4-Lite and 500 ps on ``ctl_phase``) and with a minimum external delay of 0 on every
 data port, both counted from the mean clock arrival at its port registers. Keep your
 setup paths within those budgets, and keep your hold paths above 0 with a margin at your
-level, because the hold margin inside the block is small. In the r19 sign-off run the
-block's worst hold was +5.3 ps at FF (shift mode, +7.1 ps in functional mode) and its
-worst setup +18.6 ps at SS.
+level, because the hold margin inside the block is small. In the r20 sign-off run the
+block's worst hold was +5.3 ps at FF (shift mode, +10.9 ps in functional mode) and its
+worst setup +27.3 ps at SS.
 
 
 Estimates
@@ -310,57 +307,55 @@ derate in both modes, and the figures below, which include the macros, are estim
 
    * - figure
      - reason
-   * - setup and hold slack of the block (run r14)
+   * - setup and hold slack of the block (run r20)
      - They include the macros' read and write paths on the typical view.
-   * - clock arrivals at SS and FF (run r14), and with them the clock arcs of the
+   * - clock arrivals at SS and FF (run r20), and with them the clock arcs of the
        Liberty views
      - The link and read-side trees drive the macros' clock pins, whose load comes
        from the typical view.
-   * - power (146.4 mW) and static drop (run r14)
+   * - power (145.3 mW) and static drop (run r20)
      - Each macro is counted at the power of its typical view at the workload
-       (4.39 mW in r14) plus the specification's 2.5 mW for each macro.
+       (4.39 mW) plus the specification's 2.5 mW for each macro.
 
 No data arc of a Liberty view passes through a macro, because every port is registered
 at its pin.
 
-Sign-off's power figure of run r14 splits as follows. The 16 macros count 6.89 mW
+Sign-off's power figure of run r20 splits as follows. The 16 macros count 6.89 mW
 each, which is their view's 4.39 mW at the workload and the 2.5 mW added to every
-macro. The static drop was judged at the whole 146.4 mW, and so at the higher figure.
+macro. The static drop was judged at the whole 145.3 mW, and so at the higher figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - part (run r14)
+   * - part (run r20)
      - power (mW)
      - share
    * - 16 VOQ macros
      - 110.2
-     - 75%
+     - 76%
    * - clock network
-     - 9.7
+     - 9.9
      - 7%
    * - sequential cells
-     - 16.0
+     - 16.1
      - 11%
    * - combinational cells
-     - 10.5
-     - 7%
+     - 9.1
+     - 6%
    * - leakage, within the three rows above
      - 2.2
      - 
    * - total
-     - 146.4
+     - 145.3
      - 100%
 
 
 Open items
 ----------
 
-Release 1.2 is not signed off. In run r19 the sign-off command passed 27 checks and
-failed only its goals: functional hold at FF +7.1 ps against release 1.1's +7.2 ps, and
-cell area 12,913.9 um\ :sup:`2` against 12,850; both stand in the pending list. The
-block's ``clk_core`` insertion is 349.2 ps at SS, 0.8 ps under its 350 ps limit, and the
-clock arcs of the Liberty views carry it. Releases 1.0 and 1.1 carry wrong-way M6 pieces
-of their 0.064 um trunk rule that break the kit's rule M6.W.3 outside the windows their
-DRC runs drew (3 in 1.1's layout); 1.2 routes its trunk with a 0.160 um rule on M6.
+The block's ``clk_core`` insertion is 342.3 ps at SS, 7.7 ps under its 350 ps limit, and
+the clock arcs of the Liberty views carry it. Releases 1.0 and 1.1 carry wrong-way M6
+pieces of their 0.064 um trunk rule that break the kit's rule M6.W.3 outside the
+windows their DRC runs drew (3 in 1.1's layout). 1.2 routes its trunk with a 0.160 um
+rule on M6, so replace a 1.0 or 1.1 block by 1.2.

@@ -874,7 +874,8 @@ database of run r16 (the hold diagnosis record).
        (+9.0 against +7.1 after a 9 ps repair, 0.1 ps short of the floor). The ECO
        times the nets that it changes on wire estimates until sign-off extracts
        them, so the offset moves from run to run. The margin is the floor and
-       twice the largest offset seen on the optimistic side (2 x 1.9 ps).
+       twice the largest offset seen on the optimistic side (2 x 1.9 ps). In r20
+       sign-off read +10.9 ps.
    * - global route, functional
      - 10 ps
      - The shift-mode ECO margin plus the loss to extraction at the 95th percentile. Only the
@@ -934,5 +935,7 @@ Release history
 Release 1.0 took any INIT_CREDITS value. Release 1.1 refused a write below 5 with
 SLVERR, made as a functional ECO on the 1.0 final database. Release 1.2 carries that
 rule in ``rtl/ctl_regs.sv`` and the testbench (``init_credits_min`` and the
-``registers`` check) and is built from it by the whole flow, with the hold repair above.
-Its ports, pin positions and order, outline and macro placement are those of 1.1.
+``registers`` check) and is built from it by the whole flow, with the hold repair above,
+one tie cell for each macro's write-mask pins, the 22% slew margin on the global route
+and wide leaves cut at the depth of the others. Its ports, pin positions and order,
+outline and macro placement are those of 1.1. Run r20 signed it off.

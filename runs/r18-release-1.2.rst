@@ -1,7 +1,8 @@
 r18: Release 1.2 from an empty build folder
 ===========================================
 
-Run r18 built release 1.2 with one ``make signoff`` from an empty build folder. It
+Run r18 built release 1.2 with one ``make signoff`` from an empty build folder. Run r20
+(record *r20: Release 1.2 signed off*) later replaced the r18 and r19 databases. It
 started at 22:26 on commit cd7cf98, whose stage inputs (RTL, constraints, flow scripts
 and make rules) are those of every later commit of this session; the working tree
 held uncommitted document changes only. The flow took 1 h 37 min to the GDS: synthesis

@@ -236,3 +236,14 @@ produce the figure.
      - 0 router violations, DRC pass
      - 12,914 (cell area in sign-off)
      - *Release 1.2 from an empty build folder* (section on r19)
+   * - r20
+     - a31fb7c (a5f2079 from the sign-off step)
+     - ``make signoff`` from an empty build folder: every stage to the GDS and views,
+       sign-off command (SIGNOFF PASS, 28 passed) and the own checks (9 passed)
+     - +27.3 in sign-off
+     - 0 in sign-off
+     - +5.3 (shift mode, FF, sign-off); functional +10.9
+     - 0
+     - 0 router violations, DRC pass
+     - 12,792 (cell area in sign-off)
+     - *Release 1.2 signed off*

@@ -8,7 +8,7 @@ whole to its vault's port. It is hardened as one flat block, `reedmace_xbar`, on
 
 ![Routed layout: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
 
-The picture is the final database of release 1.2 in run r19 (commit 49da263), drawn by
+The picture is the final database of release 1.2 in run r20 (commit a31fb7c), drawn by
 `make routed-picture` with the supply grid and the standard cells hidden.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port and register
@@ -18,29 +18,30 @@ behaviour in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Targets and results
 
-**Release 1.2 is not signed off.** Run r18 built it with one `make signoff` from an empty
-build folder (commit cd7cf98): SIGNOFF FAIL on crossings, DRC and two goals. Run r19
-(commit 49da263) ran the routed ECO again on r18's routed database with a new trunk rule
-and ECO hold margin: the goals alone miss, the functional hold by 0.1 ps and the cell
-area by 64 um2. With both in `signoff/pending`, sign-off on r19 gives `SIGNOFF OPEN
-reedmace_xbar: 28 passed; open: goals` (record 17 of 17). Records:
-[r17 hold diagnosis](runs/r17-hold-diagnosis.rst), [r18 and r19](runs/r18-release-1.2.rst).
+**Release 1.2 is signed off.** Run r20 built it with one `make signoff` from an empty
+build folder (commit a31fb7c; `signoff/pending` emptied by a5f2079 before the sign-off
+step, which no stage reads): `SIGNOFF PASS reedmace_xbar: 28 passed`, every goal met,
+and the own checks `9 passed, 0 failed`. `runs/signoff.csv` holds r20's figures, and
+`signoff run --release` on the same database (commit 86b3fff) gave `SIGNOFF PASS
+reedmace_xbar: 29 passed`, record 17 of 17.
+Records: [r17 hold diagnosis](runs/r17-hold-diagnosis.rst), [r18 and r19](runs/r18-release-1.2.rst),
+[r20](runs/r20-release-1.2.rst).
 
-| target | limit or goal | 1.1 (r16, e320e6e) | 1.2 (r19, 49da263) |
+| target | limit or goal | 1.1 (r16, e320e6e) | 1.2 (r20, a31fb7c) |
 |---|---|---|---|
-| hold buffers, final database (own count) | at most 7,119 | 14,239, 1,258.6 um2 | **3,345**, 261.1 um2 |
-| `cell_area_um2` | at most 12,850 | 13,855.1 | 12,913.9: **missed** |
-| `power_mw` | at most 145.4 | 146.372 | 145.280 |
-| power: macros, clock, sequential, combinational, leakage (mW) | `-` | 110.22, 9.70, 15.98, 10.47, 2.22 | 110.21, 9.77, 16.05, 9.25, 2.21 |
-| worst setup slack | no lower | +9.9 ps (SS) | +18.6 ps (SS) |
-| worst hold slack, shift / functional (FF) | no lower | +4.9 / +7.2 ps | +5.3 / +7.1 ps: functional **missed** |
-| `clk_core` insertion at SS | 350 ps; no higher, aim 340 | 347.6 ps | 349.2 ps: within the limit, **above 1.1** |
-| trunk spread; skew per domain | 30 ps; 80 ps | 8.6 ps; at most 66.5 ps | 17.7 ps; at most 58.6 ps |
+| hold buffers, final database (own count) | at most 7,119 | 14,239, 1,258.6 um2 | 3,302, 254.1 um2 |
+| `cell_area_um2` | at most 12,850 | 13,855.1 | 12,792.3 |
+| `power_mw` | at most 145.4 | 146.372 | 145.336 |
+| power: macros, clock, sequential, combinational, leakage (mW) | `-` | 110.22, 9.70, 15.98, 10.47, 2.22 | 110.20, 9.94, 16.07, 9.12, 2.21 |
+| worst setup slack | no lower | +9.9 ps (SS) | +27.3 ps (SS) |
+| worst hold slack, shift / functional (FF) | no lower | +4.9 / +7.2 ps | +5.3 / +10.9 ps |
+| `clk_core` insertion at SS | 350 ps; no higher, aim 340 | 347.6 ps | 342.3 ps: under 1.1, **above the aim** |
+| trunk spread; skew per domain | 30 ps; 80 ps | 8.6 ps; at most 66.5 ps | 15.7 ps; at most 55.4 ps |
 | DRC, LVS, crossings, every other sign-off check | pass | pass | pass |
 | scan shift, four-state check, SLVT share, floorplan and scan check | pass | pass | pass |
 | ports, pin shapes and order, outline, macro placement | equal to 1.1 | `-` | equal |
 | bench, coverage, mutants; line rate, idle latency | pass; 1000 permille, 16 cycles | pass; 1000, 12 | pass; 1000, 12 |
-| sign-off | SIGNOFF PASS | PASS | OPEN: 28 passed, goals open (r19) |
+| sign-off | SIGNOFF PASS | PASS | PASS (r20) |
 
 ## Releases
 
@@ -48,7 +49,7 @@ reedmace_xbar: 28 passed; open: goals` (record 17 of 17). Records:
 |---|---|---|---|
 | 1.0 | the block as specified; INIT_CREDITS takes any value | ea5e771, r14 (rebuilt in r16) | check out 87095d9, `make finish` |
 | 1.1 | 1.0 with a write of INIT_CREDITS below 5 refused with SLVERR, made as a functional ECO on the 1.0 final database | e320e6e, r16 | check out 87095d9, `make finish eco1` |
-| 1.2 | 1.1's function, with the rule in the RTL, rebuilt by the whole flow with the hold repair at its cause; a drop-in replacement for 1.1 (same ports, pin positions and order, outline and macro placement) | cd7cf98 (r18, empty folder), 49da263 (r19, ECO again); not signed off | `make signoff` on main |
+| 1.2 | 1.1's function, with the rule in the RTL, rebuilt by the whole flow with the hold repair at its cause; a drop-in replacement for 1.1 (same ports, pin positions and order, outline and macro placement) | a31fb7c, r20 (signed off; sign-off step at a5f2079) | `make signoff` on main |
 
 At commit 87095d9, `make signoff` builds and signs off 1.0 and 1.1 (r16: SIGNOFF PASS,
 28 and 29 passed). Their targets, figures and build history are in
@@ -57,21 +58,18 @@ each release is named by its commit.
 
 ## What is open
 
-- 1.2 is not signed off: the functional hold at FF (+7.1 ps against 1.1's +7.2) and the
-  cell area (12,913.9 um2 against 12,850) miss their goals. The hold-buffer area fell by
-  998 um2, but the cells without hold buffers are 56 um2 larger than 1.1's after the
-  fresh synthesis. `signoff run --release` was not run.
-- No single `make signoff` from an empty folder has produced the r19 database: r18 did,
-  with the earlier ECO script, and r19 reran the ECO onward in a copy of r18's folder.
+- `clk_core` insertion is 342.3 ps at SS, under 1.1's 347.6 ps but 2.3 ps above the
+  340 ps aim; ungated branch B5 sets it.
 - **1.0 and 1.1 carry a latent DRC fault**: their trunk rule (0.064 um on M6, twice the
   minimum width) left wrong-way M6 pieces that break M6.W.3 (3 in 1.1's DEF), outside
   the windows that their DRC runs drew. 1.2's ECO moves the trunk to 0.160 um on M6.
-- `clk_core` insertion is 349.2 ps at SS, 0.8 ps under its limit.
+  Sign-off's DRC deck runs on 76 of the die's 378 windows in every run.
+- The power margin is 0.064 mW against the 145.4 mW goal.
 - The four-state check simulates the RTL only; netlists are covered by sign-off's gatesim.
 - Three control mutants survive; the first only changes a credit's earliest time, which
   the interface does not bound (runs and reasoning, not a proof).
-- CI: `.ci/run` at cd7cf98 passed in a clean clone with an empty HOME in 626 s on the
-  build machine; the CI service's own time is not known here.
+- CI: `.ci/run` at a5f2079 passed in a clean clone with an empty HOME in 829 s on the
+  build machine, beside a sign-off run; the CI service's own time is not known here.
 
 ## Tools
 
