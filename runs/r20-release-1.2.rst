@@ -178,7 +178,10 @@ What is still open
 
 - ``clk_core`` insertion is 342.3 ps at SS, under 1.1's 347.6 ps but above the 340 ps
   aim. Ungated branch ``B5`` sets it (342.3 ps), then ``B4b`` (337.8 ps) and read group
-  ``G5`` (337.7 ps). Which leaf of ``B5`` is late was not read.
+  ``G5`` (337.7 ps). The late ``B5`` leaf is compact (31 commit-synchronizer flops of
+  link 1 within 3 um), and its buffer sits about 42 um from the buffer above it: the
+  clock reaches the upper buffer's output at 288.6 ps and the leaf buffer's at 335.5 ps.
+  The leaf rule does not touch it, since it cuts only wide leaves.
 - The DRC deck ran on 76 of the die's 378 windows, as in every run; other windows were
   not drawn.
 - The power margin is 0.064 mW.

@@ -59,7 +59,8 @@ each release is named by its commit.
 ## What is open
 
 - `clk_core` insertion is 342.3 ps at SS, under 1.1's 347.6 ps but 2.3 ps above the
-  340 ps aim; ungated branch B5 sets it.
+  340 ps aim; one compact leaf of ungated branch B5, whose buffer sits about 42 um from
+  the buffer above it, sets it.
 - **1.0 and 1.1 carry a latent DRC fault**: their trunk rule (0.064 um on M6, twice the
   minimum width) left wrong-way M6 pieces that break M6.W.3 (3 in 1.1's DEF), outside
   the windows that their DRC runs drew. 1.2's ECO moves the trunk to 0.160 um on M6.
