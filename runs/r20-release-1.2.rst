@@ -52,9 +52,10 @@ changes went into r20, each from a reading of r19's databases.
 Review rows DR-23 to DR-25 of the design review cover the leaf rule.
 
 One idea was tried and left out. ``repair_timing -recover_power 100 -setup_margin 30``
-on r19's repaired global-route database, timed on placement estimates, had lowered the
-power by 0.2% after 28,700 iterations, with the worst setup at 8.4 ps and falling, and
-it was stopped there. It is not in the flow.
+on r19's repaired global-route database, timed on placement estimates, had cut the
+design area by 0.2% after 28,700 iterations (661 cells resized), while the worst setup
+slack fell from 16.7 to 8.4 ps, under the 30 ps margin that it was given. It was stopped
+there and is not in the flow.
 
 Before and after
 ----------------
