@@ -72,7 +72,7 @@ scan: $(RESULTS)/4_scan.odb
 $(RESULTS)/4_scan.odb: $(STAMPS)/scan.hash
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/4_scan.log
 
-INPUTS_place := $(RESULTS)/4_scan.odb flow/place.tcl constraints/func.sdc $(STAGE_COMMON)
+INPUTS_place := $(RESULTS)/4_scan.odb flow/place.tcl flow/spares.tcl flow/spare_plan.tcl constraints/func.sdc $(STAGE_COMMON)
 $(STAMPS)/place.hash: $(INPUTS_place)
 place: $(RESULTS)/5_place.odb
 $(RESULTS)/5_place.odb: $(STAMPS)/place.hash

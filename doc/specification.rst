@@ -929,6 +929,178 @@ inputs are the largest class of real misses: the macro's view asks for 50 ps of 
 at every corner (section *Memories*).
 
 
+Spare cells
+-----------
+
+Spare gates and flops are spread over the standard-cell area in 70 groups, so that a
+small logic fix after tape-out can be made in the metal layers alone. A group holds the
+cells that one small fix needs in one place. Its inputs are tied through one tie cell of
+its own and its outputs are left open. The plan is in ``flow/spare_plan.tcl``, the
+placement stage creates the groups (``flow/spares.tcl``), and ``scripts/check_spares.tcl``
+measures them on a database.
+
+Mix
+~~~
+
+The mix comes from the registers and gates of each region and from the one fix that
+the block has needed. The INIT_CREDITS fix of release 1.1 added 10 gates and no flop:
+two ``AO21x1`` and one each of ``OA21x2``, ``AND4x1``, ``INVx1``, ``OR2x2``,
+``OR3x1``, ``AOI21x1``, ``OR4x1`` and ``NOR2x1``. In every band of run r20's placement
+the most used gates are ``INVx1``, ``NAND2x1``, ``OA211x2``, ``AND2x2``, ``AO21x1``,
+``OR3x1`` and ``XNOR2x2``, with ``OAI21x1`` and ``OA222x2`` high only in the vault band,
+where the crossbar selects use them. The registers are scan flops (``SDFHx1``) with
+synchronous resets made in logic, plain ``DFFHQNx1`` in synchronizers and other
+registers left out of the chains, and ``DFFASRHQNx1`` only in the reset synchronizers
+of the links, the control registers and the core reset.
+
+.. list-table:: Mix of a group
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - cell
+     - count
+     - groups
+   * - ``INVx1``
+     - 2
+     - every group
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``OR3x1``, ``AND4x1``,
+       ``OR4x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``, ``OA211x2``, ``XNOR2x2``
+     - 1 each
+     - every group
+   * - ``AO21x1``
+     - 2
+     - every group
+   * - ``DFFHQNx1``
+     - 2
+     - every group
+   * - ``TIELOx1``
+     - 1
+     - every group, driving every data and clock input of the group
+   * - ``DFFASRHQNx1`` and ``TIEHIx1``
+     - 1 each
+     - link ingress and control register groups, the TIEHI holding the set and reset
+       pins inactive
+   * - ``OA222x2``
+     - 1
+     - vault groups
+
+A group therefore holds 16 gates and 2 flops (2.10 um\ :sup:`2` with its tie), and 1.1's
+fix fits in one group with the same cells. All spares are LVT, the main flavour. The
+gates are the kit's smallest sizes. Most groups have no TIEHI, so an unused input of an
+AND-type spare is joined to one of its used inputs.
+
+Groups and regions
+~~~~~~~~~~~~~~~~~~
+
+Group points lie on a grid of 16 columns at the vault pitch (16.48 um) in four rows,
+14, 64, 93 and 119 um above the core's south edge: the ingress band, the band above the
+macros, and two rows in the vault band. A grid group takes the region that most of its
+24 nearest registers belong to. The band above the macros and the south part of the
+vault band hold the head-length stores and the packet counters beside the read sides
+and the allocator, so each read side, the allocator and the AXI4-Lite registers get a
+further group at the median point of their own registers. Each group is named after
+its region and index (for example ``spare_lnk2_09`` or ``spare_vault_48``), and its
+cells after their kind (``spare_vault_48_NAND2x1_0``).
+
+.. list-table:: Regions and domains
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - region
+     - domain of its flops
+     - where
+   * - ``lnk0`` to ``lnk3``
+     - ``clk_lnk0`` to ``clk_lnk3``
+     - ingress row, and the head-length stores above the macros and in the vault band
+   * - ``read0`` to ``read3``
+     - ``clk_core``, behind gates G4 to G7
+     - above each link's macros
+   * - ``alloc``
+     - ``clk_core``, ungated
+     - allocator, pools, packet counters and core reset
+   * - ``vault``
+     - ``clk_core``, behind gates G0 to G3
+     - north vault row
+   * - ``ctl``
+     - ``clk_ctl``
+     - AXI4-Lite registers at the west edge
+
+On run r20's placement the rule gives 11, 8, 8 and 7 groups to the links, 1, 3, 2 and 4
+to the read sides, 9 to the allocator, 16 to the vault queues and 1 to the control
+registers (1,416 cells, 167.6 um\ :sup:`2`, 1.3% of 1.2's cell area of
+12,792.3 um\ :sup:`2`). The record of each run gives its own counts.
+
+Each cell of a group goes to the free site nearest its group's point, found from the
+rows of the placed design. Fixed cells with their halos and every placement blockage are
+kept clear, so that no spare sits in a macro's keep-out or a pin channel. The spares are
+created after global placement and the tie split, so that the placer sees only the
+logic, and the detailed placement then moves the logic aside.
+
+Pitch
+~~~~~
+
+A fix built from spares takes its path out to the group and back, so every micrometre
+between a cell and its spare is wired twice. With the flow's signal wire of
+0.173 fF/um and 32.3 ohm/um, driven by an x1 gate at about 5 ps/fF at SS (``AO21x1``
+5.2, ``INVx1`` 4.9 on the kit's SS views), a spare at distance *d* adds about
+1.73 *d* + 0.0056 *d*\ :sup:`2` ps. In run r20, 85 of the 28,823 functional setup
+endpoints at SS have less than 60 ps of slack, so a fix may spend 40 ps on its wires
+and still leave the 20 ps of headroom on all but those. That gives *d* = 21.6 um.
+
+The grid meets it in the bands that hold logic. A column pitch of 16.48 um leaves at
+most 8.2 um sideways, and the rows reach 13.4 um up and down: the ingress band from
+0.6 to 27.4 um, the band above the macros from 50.6 to 77.4 um and the vault band from
+79.6 to 132.4 um. Inside the macro row only the pin channels hold logic (macro input
+buffers and read control), and those cells lie up to about 33 um from a group, which
+a fix there pays with about 60 ps. Every other cell is within about 22 um of a group
+point and a few micrometres more of the group's farthest cell. The check measures the
+real figure of every cell and fails above 40 um.
+
+Protection through the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The spares are placed FIRM, so that no later legalization moves them, and the gates
+  and ties carry dont_touch, so that no repair resizes or removes them. The flops carry
+  no dont_touch, because the tree builder stops on a dont_touch register.
+- Their supply pins are connected when they are created, because ``global_connect``
+  skips dont_touch cells.
+- The flops are plain ``DFFHQNx1`` and ``DFFASRHQNx1``. The chains take only scan flops,
+  so no spare joins a chain, and a spare's clock pin sits on its tie net, so no tree
+  reaches it.
+- A tie net joins only the cells of its own group.
+- The CI check of the placed design fails on any unclocked register pin except a spare
+  flop's clock pin on its own tie net. Sign-off's constrained check passes them as they
+  are (run on a placed database with spares).
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix on the final database of 1.3 uses the spares as follows.
+
+1. Synthesize the new RTL and find the changed registers' cones, as for 1.1's fix.
+2. Map each new gate on a free spare of its kind in the nearest group of its region,
+   and each new register on a spare flop of a group whose region has the register's
+   domain.
+3. Reconnect in an incremental global route: take each used input off its group's tie
+   net and onto the fix's net, connect the output, destroy the wires of every net
+   whose pins changed (the tie net among them), end the incremental route and route
+   in detail. A spare flop's clock pin goes from the tie to a leaf net of its domain
+   near the group.
+4. Change only wires and vias on M1 to M7 and V1 to V6 (cell pins are on M1). No cell
+   is added, moved, resized or removed, and fill stays.
+
+Sign-off's ``[frozen]`` check then compares the fixed layout with 1.3's with
+``base_layers`` kept, so that the same cells stand in the same places, together with
+ports, pins, pin order and outline. The netlist and the clock tree change only at the
+used spares, which its ``except`` lists with a reason.
+
+A spare flop on a leaf adds its clock pin and a few micrometres of wire, about 2 fF, to
+a leaf net that carries 20 to 40 fF, which makes that leaf's registers about 1 to 2 ps
+later at SS. That is small against the 80 ps skew limit, but 1.3's ``clk_core``
+insertion target leaves little room, so a fix should clock a spare from a leaf that is
+not the latest in its domain.
+
+
 Release history
 ---------------
 

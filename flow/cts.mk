@@ -47,6 +47,13 @@ trunk-report-selftest: $(RESULTS)/6_cts.odb
 	fi
 	@grep "FAIL gate arrival spread" $(SELFTEST)/trunk_report.log
 	@echo "selftest: PASS, the moved gate was rejected"
+	@echo "selftest: the trunk report must fail on a release target of 300 ps"
+	@if TRUNK_CORNER=SS TRUNK_CORE_TARGET=300 $(CTS_OPENROAD) scripts/trunk_report.tcl \
+	    > $(SELFTEST)/trunk_report_target.log 2>&1; then \
+	  echo "selftest: FAIL, the report passed a target of 300 ps"; exit 1; \
+	fi
+	@grep "FAIL clk_core insertion .* release target 300.0 ps" $(SELFTEST)/trunk_report_target.log
+	@echo "selftest: PASS, the low target was rejected"
 
 # Classify the endpoints that each tree-stage hold repair takes
 # The tree stage writes its database before the functional repair

@@ -144,6 +144,12 @@ if {$shared_ties != 16} {
   error "place: $shared_ties macros with shared write-mask ties, not 16"
 }
 
+# Add the spare cells
+# They are created after the tie split, which would otherwise give every
+# spare input a tie of its own, and before the repair, which then buffers
+# around them.
+source flow/spares.tcl
+
 # Repair slew and long nets
 # Lift the case analysis on scan_en and scan_clk for this repair, because
 # repair leaves a constant net alone. scan_en's 12,700 loads then get a tree,

@@ -44,8 +44,9 @@ signoff-item-xcheck: xcheck
 signoff-item-check-slvt: check-slvt
 signoff-item-check-floorplan: check-floorplan
 # Report the trunk on the final database and its extracted wires
+# Release 1.3 holds the clk_core insertion at SS to 345 ps.
 signoff-item-trunk-report-ss signoff-item-trunk-report-ff: signoff-item-trunk-report-%: $(FINAL_DB)
-	TRUNK_SPEF=$(RESULTS)/8_final.spef $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	TRUNK_CORE_TARGET=345 TRUNK_SPEF=$(RESULTS)/8_final.spef $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  trunk-report-$* TRUNK_DB=$(FINAL_DB)
 signoff-item-scan-shift: scan-shift
 signoff-item-hold-count: hold-count

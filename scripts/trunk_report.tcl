@@ -180,6 +180,10 @@ foreach clock {clk_core clk_ctl clk_lnk0 clk_lnk1 clk_lnk2 clk_lnk3} {
   lassign [arrival_summary $pins] earliest latest mean
   set limit [expr {$clock eq "clk_ctl" ? 420.0 : 350.0}]
   verdict [expr {$latest <= $limit}] [format "%s insertion %.1f ps, limit %.0f ps" $clock $latest $limit]
+  if {$clock eq "clk_core" && $corner eq "SS" && [info exists ::env(TRUNK_CORE_TARGET)]} {
+    set target $::env(TRUNK_CORE_TARGET)
+    verdict [expr {$latest <= $target}] [format "clk_core insertion %.1f ps, release target %.1f ps" $latest $target]
+  }
   set skew [expr {$latest - $earliest}]
   verdict [expr {$skew <= 80.0}] [format "%s skew %.1f ps, limit 80 ps" $clock $skew]
 }

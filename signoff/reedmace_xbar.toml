@@ -107,20 +107,22 @@ from = ["u_ctl_regs.field_a", "u_ctl_regs.field_b"]
 to = ["g_link[*].u_ingress.hash_field_a", "g_link[*].u_ingress.hash_field_b"]
 reason = "HASH_SEL is stable before its toggle is launched, and each link loads it on the synchronized toggle or while its synchronized reset holds it"
 
-# Release 1.2 goals, each against release 1.1 (run r16)
-# Hold-buffer area is recovered at its cause, so the cell area and the power
-# fall, and no slack may fall below 1.1's.
+# Release 1.3 goals, each against release 1.2 (run r20)
+# The spares may take up to 2% of 1.2's cell area, the setup slack keeps the
+# headroom that a metal-only fix will need, and no hold slack may fall below
+# release 1.1's. The area without the spares, the hold-buffer count and the
+# clk_core insertion are held by the project's own checks.
 [[goal]]
 figure = "cell_area_um2"
-max = 12850.0
+max = 13050.0
 
 [[goal]]
 figure = "power_mw"
-max = 145.4
+max = 145.5
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.009884
+min = 0.020
 
 [[goal]]
 figure = "hold_slack_ns"
