@@ -237,14 +237,30 @@ an H-tree to eight regional gates with equal trunk length. Gates G0 to G3 drive 
 side of each link and sit beside that link's macros. The allocator stays ungated.
 
 A valid bit and the vault group travel with each read from the match through the read
-address and read data registers. Gate g is enabled while any of those stages of any
-link, or any entry of its four vault ports, holds a flit for its group. The enable
-therefore rises one cycle ahead of each load and falls only after the valid bits have
-cleared. A read-side gate is enabled while a read of its link is pending or in flight.
-Both kinds are enabled during core reset, because their flops have synchronous resets,
-and a read-side gate also during its link's flush. Gate enables start at the
-registered match and must reach the gates at the north edge within one cycle, against
-the early clock of each gate.
+address and read data registers. Vault-group gate g (G0 to G3, for vaults 4g to 4g+3)
+is enabled while any of those stages of any link, or the crossbar register or an
+output-queue entry of one of its four vault ports, holds a flit for group g. Read-side
+gate G4+i (G4 to G7) is enabled while the match, read address or read data stage of
+link i holds a flit. Both kinds are also enabled while the core is in reset, because
+their flops have synchronous resets, and a read-side gate also while its link is
+flushed. In every other cycle its enable is low and the gate is closed. Each enable is
+formed from registered valid bits and has no register of its own. It therefore rises in the cycle of the
+match, one cycle ahead of the first load, and it is already low in the first core cycle
+in which none of its stages holds a flit, because the edge that ends the last cycle
+with a flit clears the last valid bit and no later edge is needed. You can check this
+at the ports. A flit is owed from the link cycle in which the host sends its packet's
+tail until a vault port drives it. If the last flit owed to group g is driven at its
+vault port in core cycle t, the enable of gate g must be low from cycle t+1. If the
+last flit owed from link i is driven in cycle t, the enable of gate G4+i must be low
+from cycle t-``OQ_DEPTH``, in which that flit is in the crossbar register. The core
+leaves reset before any link returns its first credit after ``rst_core_n``, because an
+ingress returns credits only once it has seen the core leave reset. A flush no longer
+holds its read-side gate two core cycles after the link returns its first credit after
+``rst_lnki_n``. The testbench checks these rules in every run of ``tb/run.sh``, which
+builds it on the RTL. Sign-off builds the bench without the check, because its bench
+rules allow no reference into the design. Gate enables start at the registered match
+and must reach the gates at the north edge within one cycle, against the early clock of
+each gate.
 
 The allocator, pools, packet-count synchronizers, packet counters and vault credit
 input flops are not gated. Their leaf trees start from trunk points of the same length
@@ -970,6 +986,10 @@ of the links, the control registers and the core reset.
    * - ``AO21x1``
      - 2
      - every group
+   * - ``BUFx2`` and ``HB4xp67`` (RVT)
+     - 1 each
+     - every group, the buffer to drive a long hop and the delay cell for a new path
+       that misses hold
    * - ``DFFHQNx1``
      - 2
      - every group
@@ -984,8 +1004,9 @@ of the links, the control registers and the core reset.
      - 1
      - vault groups
 
-A group therefore holds 16 gates and 2 flops (2.10 um\ :sup:`2` with its tie), and 1.1's
-fix fits in one group with the same cells. All spares are LVT, the main flavour. The
+A group therefore holds 16 gates, a buffer, a delay cell and 2 flops (2.28 um\ :sup:`2`
+with its tie), and 1.1's fix fits in one group with the same cells. The spares are LVT,
+the main flavour, except the delay cell, which is the RVT cell of the hold repair. The
 gates are the kit's smallest sizes. Most groups have no TIEHI, so an unused input of an
 AND-type spare is joined to one of its used inputs.
 
