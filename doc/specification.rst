@@ -986,9 +986,9 @@ of the links, the control registers and the core reset.
    * - ``AO21x1``
      - 2
      - every group
-   * - ``BUFx2`` and ``HB4xp67`` (RVT)
+   * - ``BUFx2``, ``HB4xp67`` and ``HB1xp67`` (the last two RVT)
      - 1 each
-     - every group, the buffer to drive a long hop and the delay cell for a new path
+     - every group, the buffer to drive a long hop and the delay cells for a new path
        that misses hold
    * - ``DFFHQNx1``
      - 2
@@ -998,15 +998,16 @@ of the links, the control registers and the core reset.
      - every group, driving every data and clock input of the group
    * - ``DFFASRHQNx1`` and ``TIEHIx1``
      - 1 each
-     - link ingress and control register groups, the TIEHI holding the set and reset
-       pins inactive
+     - link ingress, allocator and control register groups, the regions that hold the
+       reset synchronizers (the core reset's among the allocator's registers), the
+       TIEHI holding the set and reset pins inactive
    * - ``OA222x2``
      - 1
      - vault groups
 
-A group therefore holds 16 gates, a buffer, a delay cell and 2 flops (2.28 um\ :sup:`2`
-with its tie), and 1.1's fix fits in one group with the same cells. The spares are LVT,
-the main flavour, except the delay cell, which is the RVT cell of the hold repair. The
+A group therefore holds 16 gates, a buffer, two delay cells and 2 flops, and 1.1's fix
+fits in one group with the same cells. The spares are LVT, the main flavour, except
+the delay cells, which are the RVT cells of the hold repair. The
 gates are the kit's smallest sizes. Most groups have no TIEHI, so an unused input of an
 AND-type spare is joined to one of its used inputs.
 

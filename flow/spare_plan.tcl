@@ -45,10 +45,12 @@ set spare_domains {
 }
 
 # Mix of a group
-# Every group holds the base mix. The buffer drives a long hop, and the delay
-# cell is the hold repair's own, for a new path that misses hold. The
-# async-reset flop goes only where the region has reset synchronizers, and
-# the OA222 only to the vault queues, whose crossbar selects use it.
+# Every group holds the base mix. The buffer drives a long hop, and the two
+# delay cells are the hold repair's own, for a new path that misses hold. The
+# async-reset flop goes only where the region has reset synchronizers (the
+# links, the control registers and the core reset among the allocator's
+# registers), and the OA222 only to the vault queues, whose crossbar selects
+# use it.
 set spare_mix_base {
   INVx1_ASAP7_75t_L 2
   NAND2x1_ASAP7_75t_L 1
@@ -66,6 +68,7 @@ set spare_mix_base {
   XNOR2x2_ASAP7_75t_L 1
   BUFx2_ASAP7_75t_L 1
   HB4xp67_ASAP7_75t_R 1
+  HB1xp67_ASAP7_75t_R 1
   DFFHQNx1_ASAP7_75t_L 2
 }
 set spare_mix_extra {
@@ -73,7 +76,7 @@ set spare_mix_extra {
   ctl {DFFASRHQNx1_ASAP7_75t_L 1}
   vault {OA222x2_ASAP7_75t_L 1}
   read {}
-  alloc {}
+  alloc {DFFASRHQNx1_ASAP7_75t_L 1}
 }
 
 # Tie cells
