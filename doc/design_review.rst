@@ -6,8 +6,10 @@ requirements before design work by working concrete cases through it. A second r
 worked through the behaviour settled after that in the same way. Rows DR-20 to DR-22 are
 faults that the Murphi models found in the settled behaviour. Rows DR-23 to DR-25
 come from a review of release 1.2's leaf rule (section *Clocking* of the
-specification: a wide leaf is cut into two leaves at the depth of the others), which
-read only the requirements and the changed plan. Each row gives the failing
+specification: a wide leaf is cut into two leaves at the depth of the others), and
+rows DR-26 to DR-36 from a review of release 1.3's spare cells (section *Spare cells*),
+each of which read only the requirements and the changed plan. Cases marked as seen in
+the trial placement with spares were measured on that trial (the r21 record). Each row gives the failing
 case, its severity, the fix or the reason for none, and the testbench run, Murphi model,
 RTL assertion or flow run that covers it. The table names the checks, and their results
 are kept in the run records.
@@ -239,3 +241,112 @@ are kept in the run records.
        under 200 ps against 350).
      - tree-stage log (spans of each split), routed ECO log (moved pins), sign-off
        clock slew
+   * - DR-26
+     - The plan mapped a gate onto the nearest group of its own region, while the
+       check measured the nearest group of any region. In the trial placement with
+       spares, 2,282 of the 14,054 registers that have a region lie more than 21.6 um
+       from the nearest group of their own region, and 899 more than 40 um. For example
+       ``u_allocator.granted[181]`` at (202.7, 18.2) um is 104.4 um from the nearest
+       ``alloc`` group, about 240 ps of wire.
+     - high
+     - A gate has no clock, so it is mapped onto the nearest group with a free spare of
+       its kind, whatever the region (section *Spare cells*, step 2). The check
+       measures every cell against the nearest spare of each kind, which is the
+       spare that this rule picks.
+     - spare check on the placed and the final database
+   * - DR-27
+     - A region names a clock, but a spare flop must also sit behind the right
+       regional gate. In the trial the ungated credit input flop
+       ``g_vault[5].u_port.credit_q`` at (117.5, 100.8) um is nearest to
+       ``spare_vault_55``, whose six nearest leaves are G1 leaves within 6.5 um. A fix
+       that clocks a spare there from a G1 leaf loses every credit returned while
+       vaults 4 to 7 hold no flit.
+     - high
+     - A spare flop takes a leaf with the same root as the registers that it joins
+       (the same gate G0 to G7, an ungated branch, ``clk_ctl`` or a link clock), taken
+       from the fix's own registers and never from the group's region (step 3).
+     - sign-off equiv on the fixed database (clock gates proved as enables), the
+       testbench's gate-level runs
+   * - DR-28
+     - The 40 ps allowance leaves 20 ps on all but 85 endpoints of r20, but 77 of them
+       are allocator, pool and counter registers, and the 11 under 40 ps are allocator
+       registers, the worst ``u_allocator.accept_pointer`` at 27.3 ps. A fix there
+       that spends 40 ps fails by up to 12.7 ps, and a metal-only fix cannot resize a
+       cell to recover.
+     - high
+     - Not changed in the grid, because a grid at 9 um over the allocator would take
+       about 4 times its 9 groups. The specification states the limit: such a fix may
+       spend its slack less the ECO's 11 ps setup margin (about 16 ps, 9 um), is timed
+       at SS before routing, and otherwise needs the base layers again.
+     - sign-off setup at SS on the fixed database
+   * - DR-29
+     - The control registers have one group, at the west edge, while five
+       ``u_ctl_regs.init_credits`` flops sit beside the pools, 118 to 133 um away. A
+       fix in their cone mapped on that group pays about 330 ps of wire.
+     - medium
+     - Not changed. Gates and flops are mapped on the nearest group whatever its
+       region (DR-26, DR-27), so such a fix takes an ``alloc`` group beside the pools
+       and clocks its flop from the ``clk_ctl`` leaf of ``init_credits``.
+     - spare check (flop distance from every cell)
+   * - DR-30
+     - The core reset synchronizer (two ``DFFASRHQNx1`` of ``u_core_reset``) lies among
+       the ``alloc`` registers, but ``alloc`` groups held no async-reset spare.
+     - medium
+     - The ``alloc`` groups get a ``DFFASRHQNx1`` and a ``TIEHI``, like the link and
+       control groups.
+     - spare stage log (cells per group), spare check (mix of each group)
+   * - DR-31
+     - A detailed route of the whole block after a fix also moves neighbouring nets and
+       the clock trunk, and a FIXED wire type or dont_touch does not prevent it. The
+       trunk carries the 0.160 um M6 width that cured M6.W.3, and ``clk_core``
+       insertion has 5 ps to its target.
+     - medium
+     - Every net that the fix does not touch is held as special wiring in a scratch
+       session from the DEF, only the fix's nets are routed, and their wiring is
+       spliced back (step 4).
+     - ``[frozen]`` figure nets_rerouted on the fixed database, trunk report at SS and
+       FF after the fix, sign-off DRC
+   * - DR-32
+     - A group held no delay cell, and a metal-only fix cannot add a hold buffer. In
+       the trial ``spare_alloc_40`` lies 1.7 um from a B2 leaf (311.6 ps at SS) and
+       13.5 um from G6 leaves (340.8 ps). A new register there that launches a short
+       path into a G6 register loses that difference, and a direct hop has about 13 ps
+       of hold slack at FF.
+     - medium
+     - Each group gets one ``HB4xp67`` and one ``HB1xp67`` (RVT), the cells of the hold
+       repairs. The hold-buffer count takes only cells named ``hold*`` and
+       ``eco_hold*``, so these are counted apart as spares.
+     - hold-buffer count (its spare line), sign-off hold at FF on the fixed database
+   * - DR-33
+     - A ``[frozen]`` list of the used spares alone misses the cells that stay but are
+       reconnected, whose connections the netlist item compares.
+     - medium
+     - The fix keeps ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``
+       and ``outline``, not the netlist or the clock tree, and its ECO script lists
+       the used spares and every cell whose pins it moved, with the reason.
+     - ``[frozen]`` on the fixed database
+   * - DR-34
+     - A spare flop adds about 2 fF to a leaf of 20 to 40 fF, 1 to 2 ps at SS. With both
+       flops of a group on the latest ``clk_core`` leaf, insertion goes from r20's
+       342.3 ps to about 346 ps, over 1.3's target of 345 ps and under the 350 ps limit.
+     - low
+     - Not changed. A fix clocks a spare from a leaf that is not the latest, and its
+       record gives the leaf's arrival from the trunk report.
+     - trunk report at SS after the fix, sign-off clock slew
+   * - DR-35
+     - A fix needs an AND input held high in a group without ``TIEHI``, or a repair
+       splits, shares or buffers a tie net. In the trial's tree database every tie
+       net held only its own group's pins, no spare input had left its tie, and every
+       spare was still FIRM with its master.
+     - low
+     - Not changed. An ``INVx1`` whose input stays on the ``TIELO`` gives the constant,
+       and the kit's ``TIELOx1`` view sets no fanout or capacitance limit.
+     - spare check (tie nets, placement status, masters against the placed database)
+   * - DR-36
+     - The spares could be counted as logic in the SLVT share or the hold-buffer count,
+       or a longer fix wire could break an antenna rule.
+     - low
+     - The SLVT share and the hold-buffer count print the spares on a line of their own
+       and leave them out of the logic figures. The kit's technology LEF carries no
+       antenna rule.
+     - SLVT and hold-count scripts, sign-off antenna

@@ -1100,28 +1100,44 @@ Metal-only fixes
 A fix on the final database of 1.3 uses the spares as follows.
 
 1. Synthesize the new RTL and find the changed registers' cones, as for 1.1's fix.
-2. Map each new gate on a free spare of its kind in the nearest group of its region,
-   and each new register on a spare flop of a group whose region has the register's
-   domain.
-3. Reconnect in an incremental global route: take each used input off its group's tie
-   net and onto the fix's net, connect the output, destroy the wires of every net
-   whose pins changed (the tie net among them), end the incremental route and route
-   in detail. A spare flop's clock pin goes from the tie to a leaf net of its domain
-   near the group.
-4. Change only wires and vias on M1 to M7 and V1 to V6 (cell pins are on M1). No cell
+2. Map each new gate on a free spare of its kind in the nearest group, whatever that
+   group's region, because a gate has no clock. Map each new register on a spare flop
+   near the registers that it joins.
+3. Clock a spare flop from a leaf net with the same root as those registers: the same
+   regional gate G0 to G7, an ungated branch, ``clk_ctl`` or a link clock. A group's
+   region only says which leaves lie nearest. A vault group's leaves are mostly G0 to
+   G3 leaves, for example, while the credit input flops beside them are ungated, so
+   the leaf is taken from the fix's own registers and never from the group.
+4. Reconnect in an incremental global route: take each used input off its group's tie
+   net and onto the fix's net, and connect the output. An unused input of an AND-type
+   spare is joined to a used input, or held high through a spare ``INVx1`` on the tie.
+   Destroy the wires of every net whose pins changed (the tie net among them). The
+   router otherwise also moves neighbouring nets and the clock trunk, so every other
+   net is held as special wiring in a scratch session from the DEF, only the fix's
+   nets are routed there, and their wiring is spliced back into the database.
+5. Change only wires and vias on M1 to M7 and V1 to V6 (cell pins are on M1). No cell
    is added, moved, resized or removed, and fill stays.
 
-Sign-off's ``[frozen]`` check then compares the fixed layout with 1.3's with
-``base_layers`` kept, so that the same cells stand in the same places, together with
-ports, pins, pin order and outline. The netlist and the clock tree change only at the
-used spares, which its ``except`` lists with a reason.
+Sign-off's ``[frozen]`` check then compares the fixed layout with 1.3's, keeping
+``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
+The netlist and the clock tree change where the fix connects, so they are not kept,
+and the ECO script lists the spares that it used and every cell whose pins it moved,
+with the reason. The trunk report at SS and FF and the drop analysis run again on the
+fixed database.
 
 A spare flop on a leaf adds its clock pin and a few micrometres of wire, about 2 fF, to
 a leaf net that carries 20 to 40 fF, which makes that leaf's registers about 1 to 2 ps
 later at SS. That is small against the 80 ps skew limit, but 1.3's ``clk_core``
 insertion target leaves little room, so a fix should clock a spare from a leaf that is
-not the latest in its domain.
+not the latest in its domain. A fix whose new path misses hold takes a group's delay
+cells, because no cell can be added.
 
+The allowance of 40 ps does not hold on the block's tightest paths. In run r20, 77 of
+the 85 endpoints under 60 ps are allocator, pool and counter registers, and the 11 under
+40 ps are allocator registers, the worst at 27.3 ps. A fix there may spend only its
+slack less the routed ECO's 11 ps setup margin, about 16 ps or 9 um of spare distance,
+and the ECO times it at SS before routing. A fix that cannot meet that needs the base
+layers again.
 
 Release history
 ---------------
