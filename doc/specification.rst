@@ -237,30 +237,30 @@ an H-tree to eight regional gates with equal trunk length. Gates G0 to G3 drive 
 side of each link and sit beside that link's macros. The allocator stays ungated.
 
 A valid bit and the vault group travel with each read from the match through the read
-address and read data registers. Vault-group gate g (G0 to G3, for vaults 4g to 4g+3)
-is enabled while any of those stages of any link, or the crossbar register or an
+address and read data registers. Vault-group gate g (G0 to G3, for vaults 4g to 4g+3) is
+enabled while any of those stages of any link, or the crossbar register or an
 output-queue entry of one of its four vault ports, holds a flit for group g. Read-side
-gate G4+i (G4 to G7) is enabled while the match, read address or read data stage of
-link i holds a flit. Both kinds are also enabled while the core is in reset, because
-their flops have synchronous resets, and a read-side gate also while its link is
-flushed. In every other cycle its enable is low and the gate is closed. Each enable is
-formed from registered valid bits and has no register of its own. It therefore rises in the cycle of the
-match, one cycle ahead of the first load, and it is already low in the first core cycle
-in which none of its stages holds a flit, because the edge that ends the last cycle
-with a flit clears the last valid bit and no later edge is needed. You can check this
-at the ports. A flit is owed from the link cycle in which the host sends its packet's
-tail until a vault port drives it. If the last flit owed to group g is driven at its
-vault port in core cycle t, the enable of gate g must be low from cycle t+1. If the
-last flit owed from link i is driven in cycle t, the enable of gate G4+i must be low
+gate G4+i (G4 to G7) is enabled while the match, read address or read data stage of link
+i holds a flit. Both kinds are also enabled while the core is in reset, because their
+flops have synchronous resets, and a read-side gate also while its link is flushed. In
+every other cycle its enable is low and the gate is closed. Each enable is formed from
+registered valid bits and has no register of its own. It therefore rises in the cycle of
+the match, one cycle ahead of the first load, and it is already low in the first core
+cycle in which none of its stages holds a flit, because the edge that ends the last
+cycle with a flit clears the last valid bit and no later edge is needed. You can check
+this at the ports. A flit is owed from the link cycle in which the host sends its
+packet's tail until a vault port drives it. If the last flit owed to group g is driven
+at its vault port in core cycle t, the enable of gate g must be low from cycle t+1. If
+the last flit owed from link i is driven in cycle t, the enable of gate G4+i must be low
 from cycle t-``OQ_DEPTH``, in which that flit is in the crossbar register. The core
 leaves reset before any link returns its first credit after ``rst_core_n``, because an
 ingress returns credits only once it has seen the core leave reset. A flush no longer
 holds its read-side gate two core cycles after the link returns its first credit after
 ``rst_lnki_n``. The testbench checks these rules in every run of ``tb/run.sh``, which
 builds it on the RTL. Sign-off builds the bench without the check, because its bench
-rules allow no reference into the design. Gate enables start at the registered match
-and must reach the gates at the north edge within one cycle, against the early clock of
-each gate.
+rules allow no reference into the design. Gate enables start at the registered match and
+must reach the gates at the north edge within one cycle, against the early clock of each
+gate.
 
 The allocator, pools, packet-count synchronizers, packet counters and vault credit
 input flops are not gated. Their leaf trees start from trunk points of the same length

@@ -26,6 +26,11 @@ echo "test: testbench runs"
 tb/run.sh all | tee build/test/bench.log
 tally build/test/bench.log "tb/run.sh all"
 
+# Run the gate enable check on two held-open gates
+echo "test: gate enable check on mutated RTL"
+tests/cases/gate_enable_mutants.sh | tee build/test/gate_mutants.log
+tally build/test/gate_mutants.log "tests/cases/gate_enable_mutants.sh"
+
 # Run the reference model's self-test
 echo "test: reference model self-test"
 python3 model/reference.py --selftest | tee build/test/reference.log

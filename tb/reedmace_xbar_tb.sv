@@ -1112,6 +1112,143 @@ module reedmace_xbar_tb;
     end
   end
 
+  // Regional gate enables
+
+  // tb/run.sh defines GATE_ENABLE_CHECK, because it builds the bench on the RTL. Sign-off builds the bench without it,
+  // so its runs leave this check out: its bench rules allow no reference into dut, and its gate-level and mutant
+  // builds are flat netlists in which these names do not exist.
+`ifdef GATE_ENABLE_CHECK
+  // Sample after the vault ports have been read, so that a flit delivered in this cycle is no longer owed. A link's
+  // gates are judged from the second core cycle after its first credit, by when the end of its flush has crossed.
+  localparam realtime GATE_READ = 0.40;
+  localparam int      GATE_SETTLE = 2;
+  localparam int      GATES = 8;
+
+  logic [3:0] group_enable;
+  logic [3:0] read_enable;
+  bit         gate_credit_seen [LINKS];
+  int         gate_settle [LINKS];
+  longint     gate_judged [GATES];
+  bit         gate_reported [GATES];
+  bit         gate_idle_last [GATES];
+  logic       read_enable_last [LINKS];
+  bit         read_settled_last [LINKS];
+
+  assign group_enable = dut.u_clock_ctrl.group_enable;
+  assign read_enable = dut.u_clock_ctrl.read_enable;
+
+  // Watch for the first credit after each reset of a link
+  for (genvar link = 0; link < LINKS; link++) begin : gate_link
+    initial begin
+      forever begin
+        @(posedge clk_lnk[link]);
+        #(LINK_READ);
+        if (!rst_core_n || !rst_lnk_n[link]) gate_credit_seen[link] = 0;
+        else if (lnk_credit[link] != 0) gate_credit_seen[link] = 1;
+      end
+    end
+  end
+
+  // Find whether the block still owes a flit to a vault group or from a link
+  function automatic bit loose_owed(int link, int group);
+    foreach (loose[index]) begin
+      packet_t packet;
+      packet = packets[loose[index]];
+      if (packet.state != EXPECTED) continue;
+      if (link >= 0 && packet.link == link) return 1;
+      if (group >= 0 && (packet.vault / 4 == group || (packet.vault_other >= 0 && packet.vault_other / 4 == group))) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit group_owed(int group);
+    for (int link = 0; link < link_total; link++) begin
+      for (int vault = 4 * group; vault < 4 * group + 4; vault++) begin
+        if (waiting_for(link, vault)) return 1;
+      end
+    end
+    return loose_owed(-1, group);
+  endfunction
+
+  function automatic bit link_owed(int link);
+    for (int vault = 0; vault < vault_total; vault++) begin
+      if (waiting_for(link, vault)) return 1;
+    end
+    return loose_owed(link, -1);
+  endfunction
+
+  // Judge one gate in a cycle in which nothing holds it open
+  function automatic void judge_gate(int gate, bit idle, logic enable, string cycle = "");
+    if (!idle) begin
+      gate_reported[gate] = 0;
+      return;
+    end
+    gate_judged[gate]++;
+    if (enable !== 1'b0 && !gate_reported[gate]) begin
+      fail($sformatf("gate G%0d enable is %b%s, with no flit owed %s and no reset or flush holding it", gate, enable, cycle,
+                     gate < 4 ? $sformatf("to vaults %0d to %0d", 4 * gate, 4 * gate + 3) : $sformatf("from link %0d", gate - 4)));
+      gate_reported[gate] = 1;
+    end
+  endfunction
+
+  // A packet is owed from its tail at the host until its last flit is at the vault port. A vault-group gate is
+  // judged from the cycle after the last owed flit leaves the port. A read-side gate is judged from the cycle before
+  // that flit reaches the port, because the crossbar register and at least one queue entry follow the read side.
+  function automatic void judge_gates();
+    bit settled;
+    bit idle;
+    settled = 1;
+    for (int link = 0; link < link_total; link++) begin
+      if (!rst_core_n || !rst_lnk_n[link] || !gate_credit_seen[link]) gate_settle[link] = GATE_SETTLE;
+      else if (gate_settle[link] > 0) gate_settle[link]--;
+      if (gate_settle[link] > 0) settled = 0;
+    end
+
+    // Vault-group gates
+    for (int group = 0; group < 4; group++) begin
+      idle = settled && vault_valid[4 * group +: 4] == 4'b0 && !group_owed(group);
+      judge_gate(group, idle, group_enable[group]);
+      gate_idle_last[group] = idle;
+    end
+
+    // Read-side gates, with the cycle before the first idle one
+    for (int link = 0; link < link_total; link++) begin
+      idle = gate_settle[link] == 0 && !link_owed(link);
+      if (idle && !gate_idle_last[4 + link] && read_settled_last[link]) begin
+        judge_gate(4 + link, 1, read_enable_last[link], " in the cycle before the last owed flit reached its vault port");
+      end
+      judge_gate(4 + link, idle, read_enable[link]);
+      gate_idle_last[4 + link] = idle;
+      read_enable_last[link] = read_enable[link];
+      read_settled_last[link] = gate_settle[link] == 0;
+    end
+  endfunction
+
+  initial begin
+    for (int link = 0; link < LINKS; link++) gate_settle[link] = GATE_SETTLE;
+    forever begin
+      @(posedge clk_core);
+      #(GATE_READ);
+      judge_gates();
+    end
+  end
+
+  // Report the idle cycles judged, and fail a gate that was never judged
+  function automatic void report_gates();
+    string counts;
+    counts = "";
+    for (int gate = 0; gate < GATES; gate++) begin
+      counts = {counts, $sformatf(" G%0d %0d", gate, gate_judged[gate])};
+      if (gate_judged[gate] == 0) fail($sformatf("gate G%0d was never idle outside reset, so its closing went unchecked", gate));
+    end
+    note($sformatf("idle core cycles with each gate's enable checked low:%s", counts));
+  endfunction
+`else
+  function automatic void report_gates();
+    note("gate enables not checked, because this build leaves the check out");
+  endfunction
+`endif
+
   // Waiting tasks
 
   task automatic core_cycles(int count);
@@ -2379,6 +2516,7 @@ module reedmace_xbar_tb;
     power_up();
     run_started = 1;
     wait (run_finished);
+    report_gates();
     if (errors == 0) begin
       note($sformatf("done after %0d core cycles", core_cycle));
       $display("BENCH PASS");

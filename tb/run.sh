@@ -8,7 +8,10 @@ build=${TB_BUILD:-build/tb}
 mkdir -p "$build"
 
 # Take the RTL list from design.json when it is there
-if [ -f design.json ]; then
+# TB_RTL replaces the list, for the self-test on mutated copies.
+if [ -n "${TB_RTL:-}" ]; then
+  rtl=$TB_RTL
+elif [ -f design.json ]; then
   rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 else
   rtl=$(ls rtl/*.sv)
@@ -28,9 +31,10 @@ elif [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# Build the testbench
+# Build the testbench with the gate enable check
+# The check reads gate enables inside the design, so only this RTL build defines it.
 echo "building the bench into $build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DGATE_ENABLE_CHECK \
   --top-module reedmace_xbar_tb -Itb -Mdir "$build/obj" -o reedmace_xbar_tb \
   tb/kit_cells.sv model/fakeregfile_128x64.sv $rtl tb/reedmace_xbar_tb.sv \
   > "$build/build.log" 2>&1
