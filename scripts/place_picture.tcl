@@ -21,11 +21,26 @@ set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[ord::dbu_to_microns [$die dx]] / double($width)}]
 
 # Draw cells, macros and pins, without routing or the grid
+# PICTURE_HIGHLIGHT names instances to draw in the first highlight colour,
+# for example spare_* for the spare groups.
 set commands [list \
   {gui::set_display_controls "*" visible false} \
-  {gui::set_display_controls "Instances/*" visible true} \
-  {gui::fit} \
-  [list save_image -resolution $resolution $picture]]
+  {gui::set_display_controls "Instances/*" visible true}]
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  set pattern $::env(PICTURE_HIGHLIGHT)
+  set matches 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      incr matches
+    }
+  }
+  if {$matches == 0} {
+    error "place picture: no instance matches $pattern"
+  }
+  puts "place picture: highlighting $matches instances that match $pattern"
+  lappend commands [list select -type Inst -name $pattern -highlight 0] {gui::clear_selections}
+}
+lappend commands {gui::fit} [list save_image -resolution $resolution $picture]
 gui::show [join $commands "\n"] false
 
 if {![file exists $picture]} {
