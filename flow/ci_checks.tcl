@@ -27,15 +27,62 @@ foreach line [split $messages "\n"] {
 puts "ci-flow: $unmatched constraints that match nothing"
 
 # Check for unconstrained endpoints and unclocked registers
+# A spare flop's clock pin is tied low until a metal fix joins it to a leaf,
+# so check_setup lists it as an unclocked register pin. Such a pin is passed
+# only when it is the CLK pin of a spare flop and sits on its own group's tie
+# net (spare_<group>_lo, driven by spare_<group>_TIELO). Every other listed
+# pin, and every other warning, fails.
 estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose
 set messages [utl::teeStringEnd]
+set listing ""
+set listed 0
+set spare_clocks 0
 foreach line [split $messages "\n"] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> announced]} {
+    set listing unclocked
+    continue
+  }
   if {[string match "Warning*" $line]} {
+    set listing ""
     fail "check_setup: $line"
+    continue
+  }
+  if {$listing ne "unclocked"} continue
+  if {![string match " *" $line] || [string trim $line] eq ""} {
+    set listing ""
+    continue
+  }
+  incr listed
+  if {![regexp {^ +(\S+)/(\S+)$} $line -> inst_name pin]} {
+    fail "check_setup: unparsed line in the unclocked pins: $line"
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  set reason ""
+  if {![regexp {^(spare_[a-z]+\d?_\d+)_DFF} $inst_name -> group] || $inst eq "NULL"} {
+    set reason "not a spare flop"
+  } elseif {![[$inst getMaster] isSequential] || $pin ne "CLK"} {
+    set reason "not a spare flop's CLK pin"
+  } else {
+    set net [[$inst findITerm CLK] getNet]
+    set tie [$block findInst ${group}_TIELO]
+    if {$net eq "NULL" || [$net getName] ne "${group}_lo" || $tie eq "NULL"
+        || [[$tie findITerm L] getNet] ne $net} {
+      set reason "not on its own group's tie net ${group}_lo"
+    }
+  }
+  if {$reason ne ""} {
+    fail "check_setup: unclocked register pin $inst_name/$pin, $reason"
+  } else {
+    incr spare_clocks
   }
 }
+if {[info exists announced] && $listed != $announced} {
+  fail "check_setup: $announced unclocked register pins announced, $listed listed"
+}
+puts "ci-flow: $spare_clocks unclocked register pins passed as spare flop clocks on their tie nets"
 
 # Check the macros
 set core [$block getCoreArea]

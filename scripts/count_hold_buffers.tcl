@@ -33,6 +33,14 @@ proc is_hold_buffer {inst} {
   return [regexp {^(hold\d+|eco_hold.*)$} [$inst getName]]
 }
 
+# Tell spares apart by name
+# Every spare is named spare_<group>_... and is never a hold buffer, although
+# the groups hold the hold repair's own delay cells. Spares get a line of
+# their own and are left out of the standard-cell count.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 # Follow a buffer chain to the pins that are not hold buffers
 proc chain_ends {inst} {
   set ends {}
@@ -79,11 +87,22 @@ foreach inst [$block getInsts] {
   incr by_end($kind)
 }
 
-# Count the standard cells for the share
+# Count the standard cells and the spares
 set cells 0
+set spares 0
+set spare_area 0.0
+array set spare_by_master {}
 foreach inst [$block getInsts] {
-  set type [[$inst getMaster] getType]
-  if {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP}} {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[is_spare $inst]} {
+    incr spares
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[string match HB* [$master getName]]} {
+      incr spare_by_master([$master getName])
+    }
+  } else {
     incr cells
   }
 }
@@ -95,7 +114,11 @@ foreach name [lsort [array names by_master]] {
 foreach kind [lsort [array names by_end]] {
   puts [format "hold_count:   ending on a %-12s %6d" $kind $by_end($kind)]
 }
-puts [format "hold_count: %d hold buffers, %.1f um2, of %d standard cells" $total $area $cells]
+set spare_delay_cells [join [lmap name [lsort [array names spare_by_master]] {format "%s %d" $name $spare_by_master($name)}] {, }]
+puts "hold_count: hold buffers are the cells named hold<N> or eco_hold*, spares the cells named spare_*"
+puts [format "hold_count: spares %d cells, %.1f um2, none counted (delay cells among them: %s)" \
+  $spares $spare_area [expr {$spare_delay_cells eq "" ? "none" : $spare_delay_cells}]]
+puts [format "hold_count: %d hold buffers, %.1f um2, of %d standard cells without the spares" $total $area $cells]
 if {[info exists ::env(HOLD_COUNT_MAX)]} {
   if {$total > $::env(HOLD_COUNT_MAX)} {
     fail "$total hold buffers, more than $::env(HOLD_COUNT_MAX)"

@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
   if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
     continue
   }
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   incr seen
   if {$seen % 3 != 0} {
     continue
