@@ -93,12 +93,6 @@ set spare_high_pins {SETN RESETN}
 # _lo and _hi.
 set spare_prefix spare_
 
-# Spread of a group
-# No spare may lie farther than one column pitch from its group's point. A
-# median point can fall in a pin channel, whose blockage pushes the group's
-# cells out to the nearest free rows (up to 14.6 um in run r22).
-set spare_max_spread 16.0
-
 # Distance
 # No standard cell may lie farther than this from a spare of each kind that
 # its nearest group holds.
