@@ -9,8 +9,14 @@ makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
 ``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
 interface*.
 
-The block is delivered as release 1.2, signed off in run r20. The clock, slack and
-power figures below come from that run's database.
+The block is delivered as release 1.3, signed off in run r23. It is release 1.2 with
+spare cells for metal-only fixes (section *Spare cells*), and its ports, pin positions
+and order, outline, macros, clock trunk and gates are those of 1.2, so it drops into
+1.2's place. The clock, slack and power figures below come from run r20's database of
+1.2 unless they name r23. In r23 ``clk_core`` insertion is 343.5 ps at SS (250.3 ps at
+FF), worst setup +22.5 ps at SS, worst hold +7.6 ps at FF in shift mode and +8.1 ps in
+functional mode, and power 145.36 mW. Regenerate the views from r23's database before
+you time the block at your level.
 
 Release 1.2 has the function of release 1.1: a write of INIT_CREDITS below 5 gets
 SLVERR and changes nothing (see the *Reedmace-XBAR interface*), where 1.0 took any
@@ -293,6 +299,56 @@ setup paths within those budgets, and keep your hold paths above 0 with a margin
 level, because the hold margin inside the block is small. In the r20 sign-off run the
 block's worst hold was +5.3 ps at FF (shift mode, +10.9 ps in functional mode) and its
 worst setup +27.3 ps at SS.
+
+
+Spare cells
+-----------
+
+Release 1.3 carries 70 groups of spare cells for a logic fix in the metal layers alone.
+They are part of the netlist and the GDS, and they change no port, pin, view or
+budget. Each group holds 16 gates (two ``INVx1`` and ``AO21x1``, and one each of
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``OR3x1``, ``AND4x1``, ``OR4x1``,
+``OA21x2``, ``AOI21x1``, ``OAI21x1``, ``OA211x2`` and ``XNOR2x2``), a ``BUFx2``, the
+delay cells ``HB4xp67`` and ``HB1xp67``, and two ``DFFHQNx1``. Groups in the link
+ingress, allocator and control register regions add a ``DFFASRHQNx1``, and groups in
+the vault band an ``OA222x2``. The groups stand on a grid of 16 columns at the vault
+pitch in four rows (14, 64, 93 and 119 um above the core's south edge), with one more
+group at the median point of each read side, the allocator and the AXI4-Lite registers.
+Every standard cell lies within about 34 um of a spare of each kind, and every cell
+outside the macro row within about 25 um.
+
+.. list-table:: Spare cells (run r23)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - groups and cells
+     - 70 groups, 1,644 cells
+   * - area
+     - 187.8 um\ :sup:`2`, 1.5% of the cell area
+   * - leakage at TT
+     - 1.84 uW
+   * - farthest standard cell from a spare of each kind
+     - 34.4 um (25 um for 99.0% of the cells)
+
+Every input of a spare is tied low through its group's ``TIELOx1`` (the async-reset
+flop's set and reset pins high through a ``TIEHIx1``), and every output is open. The
+spare flops' clock pins sit on the tie net, so they belong to no clock tree and no scan
+chain, and your tools see them as unclocked registers. The cells are named
+``spare_<region>_<index>_<cell>_<count>`` (for example ``spare_vault_48_NAND2x1_0``),
+and ``make spare-check`` lists every group and its place.
+
+A fix changes only wires and vias on M1 to M7 inside the block. It takes each used
+input off its group's tie net, connects the spare's output, and routes only the nets
+that it changes, while every other net is held. A gate is taken from the nearest group
+with a free spare of its kind, and a flop from a group near the registers that it joins,
+clocked from a leaf with the same root as those registers. The fixed block keeps its
+cells, places, fill, pins and outline, so its LEF view is unchanged and your floorplan
+and grid stay valid, but its netlist, Liberty views and SPEF are written again and must
+replace the old ones. The *Reedmace-XBAR specification*, section *Spare cells*, gives
+the plan and its limits, among them that a fix on the allocator's tightest paths must
+find its spares within about 9 um.
 
 
 Estimates

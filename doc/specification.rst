@@ -1047,10 +1047,11 @@ cells after their kind (``spare_vault_48_NAND2x1_0``).
      - ``clk_ctl``
      - AXI4-Lite registers at the west edge
 
-On run r20's placement the rule gives 11, 8, 8 and 7 groups to the links, 1, 3, 2 and 4
-to the read sides, 9 to the allocator, 16 to the vault queues and 1 to the control
-registers (1,416 cells, 167.6 um\ :sup:`2`, 1.3% of 1.2's cell area of
-12,792.3 um\ :sup:`2`). The record of each run gives its own counts.
+In run r23 the rule gives 11, 8, 8 and 7 groups to the links, 1, 3, 2 and 4 to the read
+sides, 9 to the allocator, 16 to the vault queues and 1 to the control registers. With
+22 cells in a read-side group, 23 in a vault group and 24 in the others, that is 1,644
+cells and 187.8 um\ :sup:`2`, 1.5% of 1.2's cell area of 12,792.3 um\ :sup:`2`. The
+record of each run gives its own counts.
 
 Each cell of a group goes to the free site nearest its group's point, found from the
 rows of the placed design. Fixed cells with their halos and every placement blockage are
@@ -1072,11 +1073,13 @@ and still leave the 20 ps of headroom on all but those. That gives *d* = 21.6 um
 The grid meets it in the bands that hold logic. A column pitch of 16.48 um leaves at
 most 8.2 um sideways, and the rows reach 13.4 um up and down: the ingress band from
 0.6 to 27.4 um, the band above the macros from 50.6 to 77.4 um and the vault band from
-79.6 to 132.4 um. Inside the macro row only the pin channels hold logic (macro input
-buffers and read control), and those cells lie up to about 33 um from a group, which
-a fix there pays with about 60 ps. Every other cell is within about 22 um of a group
-point and a few micrometres more of the group's farthest cell. The check measures the
-real figure of every cell and fails above 40 um.
+79.6 to 132.4 um. Inside the macro row only the channels hold logic (macro input buffers,
+read control and a few allocator registers), and those cells lie up to about 34 um from a
+spare, which a fix there pays with about 60 ps. The check measures every cell against the
+nearest spare of each kind and fails above 40 um. On run r23's placement 87,487 of the
+88,337 other standard cells (99.0%) lie within 25 um of a spare of every kind, 639
+within 30 um and the last 211 within 34.4 um. The farthest cell of every kind but
+``OA222x2`` sits in the macro row, about 39 um above the core's south edge.
 
 Protection through the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

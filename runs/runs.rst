@@ -247,3 +247,43 @@ produce the figure.
      - 0 router violations, DRC pass
      - 12,792 (cell area in sign-off)
      - *Release 1.2 signed off*
+   * - r21
+     - 5304ed7
+     - placement to global route with the first spare mix, on r20's synthesis
+     - +37.0 after the global-route repair
+     - ``-``
+     - +8.6
+     - 0
+     - ``-``
+     - ``-``
+     - *Release 1.3 with spare cells*
+   * - r22
+     - e483741
+     - ``make signoff`` to the GDS with a synthesis that named three more flops, then the sign-off command: SIGNOFF FAIL (shift hold)
+     - +27.6 in sign-off
+     - 0
+     - +1.9 (shift mode, sign-off)
+     - 0
+     - 0
+     - 12,993
+     - *Release 1.3 with spare cells*
+   * - r22e
+     - r22's routed database
+     - routed ECO with repeaters on long clk_core feeds, trunk report only
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0 router violations
+     - ``-``
+     - *Release 1.3 with spare cells*
+   * - r23
+     - 18fca05
+     - ``make signoff`` from an empty build folder: SIGNOFF PASS, 27 passed, own checks 10 passed
+     - +22.5 in sign-off
+     - 0 in sign-off
+     - +7.6 (shift mode, FF, sign-off); functional +8.1
+     - 0
+     - 0 router violations, DRC pass
+     - 12,985 (cell area in sign-off)
+     - *Release 1.3 with spare cells*
