@@ -234,6 +234,16 @@ What failed or was not checked
   spare, and the ``[frozen]`` check has not judged one.
 - The DRC deck ran on 76 of the die's 378 windows, as in every run.
 
+Release run
+-----------
+
+``signoff run --release`` ran on r23's database in the workspace at de68844, whose
+stage inputs are those of 18fca05, and compared the figures with r23's record::
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS reedmace_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 CI
 --
 
