@@ -240,7 +240,7 @@ Release run
 ``signoff run --release`` ran on r23's database in the workspace at de68844, whose
 stage inputs are those of 18fca05, and compared the figures with r23's record::
 
-   PASS  lock         3 of 3 items passed
+   PASS  lock         2 of 2 items passed
    PASS  record       17 of 17 items passed
    SIGNOFF PASS reedmace_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 

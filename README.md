@@ -23,7 +23,7 @@ build folder at commit 18fca05: `SIGNOFF PASS reedmace_xbar: 27 passed` (lock N/
 because that checkout lay outside the workspace), every goal met, and the own checks
 `10 passed, 0 failed`. `runs/signoff.csv` holds r23's figures, and `signoff run
 --release` on the same database in the workspace gave `SIGNOFF PASS reedmace_xbar: 29
-passed`, lock 3 of 3 and record 17 of 17. Record:
+passed`, lock 2 of 2 and record 17 of 17. Record:
 [r21 to r23](runs/r23-release-1.3.rst); 1.2's is [r20](runs/r20-release-1.2.rst).
 
 | target | 1.3 limit or goal | 1.2 (r20, a31fb7c) | 1.3 (r23, 18fca05) |
