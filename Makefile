@@ -36,7 +36,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(ORFS_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/config.mk
+INPUTS_synth := $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.tcl
 SETTINGS_synth := $(DONT_USE)
 $(STAMPS)/synth.hash: $(INPUTS_synth)
 

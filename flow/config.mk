@@ -13,6 +13,11 @@ export SDC_FILE        = $(REPO_HOME)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 
+# Register names
+# The stock script runs inside flow/synth.tcl, so that flops which opt_dff
+# rebuilds late still take their register names.
+export SYNTH_SCRIPT = $(REPO_HOME)/flow/synth.tcl
+
 # Corner and threshold voltages
 # The clock wrappers instantiate SLVT cells and the port drivers are RVT, so
 # all three flavours are read. The Makefile keeps RVT and SLVT out of mapping.

@@ -41,6 +41,12 @@ module lnk_ingress #(
 
   localparam logic [1:0] SOURCE = 2'(LINK);
 
+  // A HASH_SEL change caught in flight by the last sample in reset has its
+  // toggle reloaded by the fifth link edge after that sample (one clk_ctl
+  // period and two 1,280 ps crossings, then the synchronizer and the edge
+  // detect), so the link holds back its credits for six edges.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd6;
+
   function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -66,15 +72,19 @@ module lnk_ingress #(
   logic                    flush_complete;
   logic                    hold;
   logic                    hold_last;
+  logic                    held;
+  logic [2:0]              settle_count;
   logic                    blocked;
   logic                    toggle_seen;
   logic                    toggle_last;
+  logic                    toggle_change;
   logic [79:0]             read_sync;
   logic                    read_clear;
   logic [15:0]             read_caught_up;
   logic                    queues_drained;
 
   // hash select copy
+  logic [9:0]              hash_sample;
   logic [4:0]              hash_field_a;
   logic [4:0]              hash_field_b;
 
@@ -184,7 +194,18 @@ module lnk_ingress #(
     .q   (read_sync)
   );
 
-  assign blocked = link_rst | reset_active | hold;
+  assign held = link_rst | reset_active | hold;
+
+  // Keep the link blocked for the settle time after each reset
+  always_ff @(posedge clk) begin
+    if (held) begin
+      settle_count <= SETTLE_CYCLES;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign blocked = held | (settle_count != '0);
 
   // Extend the link reset until the core has flushed the queues
   // Wait also for every read pointer copy to reach its committed slot,
@@ -228,15 +249,29 @@ module lnk_ingress #(
     hold_ack <= hold & hold_last & read_clear;
   end
 
-  // Load HASH_SEL in reset and after each toggle
+  // Detect the HASH_SEL toggle
   always_ff @(posedge clk) begin
     toggle_last <= toggle_seen;
   end
 
+  assign toggle_change = toggle_seen != toggle_last;
+
+  // Sample HASH_SEL in reset and after each toggle
+  // A sample taken in reset can catch a change in flight, so it reaches the
+  // copy only at the end of the settle time, after that change's toggle.
   always_ff @(posedge clk) begin
-    if (blocked || toggle_seen != toggle_last) begin
+    if (held || toggle_change) begin
+      hash_sample <= hash_sel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (toggle_change) begin
       hash_field_a <= hash_sel[4:0];
       hash_field_b <= hash_sel[9:5];
+    end else if (settle_count == 3'd1) begin
+      hash_field_a <= hash_sample[4:0];
+      hash_field_b <= hash_sample[9:5];
     end
   end
 
@@ -261,7 +296,9 @@ module lnk_ingress #(
   assign header_vault = 4'(address >> hash_field_a) ^ 4'(address >> hash_field_b);
 
   // Check framing and credit
-  assign has_credit = outstanding != '0;
+  // The count already holds the credits launched with this flit's sample,
+  // which the host could not yet use.
+  assign has_credit = outstanding > 5'(lnk_credit);
   assign length_good = header_length != 4'd0 && header_length <= 4'd5;
   assign header_single = header_length == 4'd1;
   assign header_framed = length_good & (input_eop == header_single);

@@ -101,21 +101,11 @@ from = ["g_link[*].u_ingress.commit_slot"]
 to = ["g_link[*].u_read.flush_done", "g_link[*].u_read.read_gray", "g_link[*].u_read.read_pointer"]
 reason = "committed slot pointers hold still while the link is in reset, and the core reads them only during the flush that the synchronized link reset starts"
 
-# Synthesis leaves three HASH_SEL flops without a name (FIELD_A bits 0 and 4,
-# FIELD_B bit 2), so they are listed by instance; each was found as the only
-# unnamed start point in the fan-in of its hash_field register. The stock
-# script's opt_dff (Yosys 0.69) rebuilds them after its naming step. Running
-# opt_dff once before that step names them, with a netlist of the same
-# connections, but it renumbers the generated names of later cells and with
-# them the placer's order: in run r22 clk_core insertion then reached
-# 354.5 ps at SS, over its 350 ps limit, against 342.3 ps in r20. Release 1.3
-# therefore keeps release 1.2's synthesis. A name that matches nothing fails,
-# so a later synthesis that renames them fails this entry.
 [[crossing]]
 scheme = "qualified"
-from = ["u_ctl_regs.field_a", "u_ctl_regs.field_b", "_159280_", "_159282_", "_159281_"]
-to = ["g_link[*].u_ingress.hash_field_a", "g_link[*].u_ingress.hash_field_b"]
-reason = "HASH_SEL is stable before its toggle is launched, and each link loads it on the synchronized toggle or while its synchronized reset holds it"
+from = ["u_ctl_regs.field_a", "u_ctl_regs.field_b"]
+to = ["g_link[*].u_ingress.hash_sample", "g_link[*].u_ingress.hash_field_a", "g_link[*].u_ingress.hash_field_b"]
+reason = "HASH_SEL is stable before its toggle is launched, and each link loads its copy on the synchronized toggle; in reset a link also samples HASH_SEL each cycle, and that sample reaches the copy six link cycles after the last one, with no credit returned before, by when the toggle of any change that the sample caught in flight has reloaded both"
 
 # Release 1.3 goals, each against release 1.2 (run r20)
 # The spares may take up to 2% of 1.2's cell area, the setup slack keeps the
