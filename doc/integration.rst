@@ -24,7 +24,7 @@ value. 1.2 is built by the whole flow from RTL that carries the rule, with the h
 repair reworked (the *Reedmace-XBAR specification*, section *Hold repair*). Its ports,
 pin positions and order, outline and macro placement are those of 1.1 (run r18
 record), so it drops into 1.1's place; its cells, wires and clock tree are new. If your
-software wrote INIT_CREDITS below 5 on 1.0, expect SLVERR on 1.1 and 1.2.
+software wrote INIT_CREDITS below 5 on 1.0, expect SLVERR from 1.1 on.
 
 Pins
 ----

@@ -379,8 +379,9 @@ reset. Each condition sets the bit given in the table, and one flit can set seve
        length-th
      - FRAME
 
-A flit that meets any condition is dropped. The outcome for the packet depends on the
-flit:
+A flit that meets any condition is dropped, except a good header with a credit that
+arrives inside a packet, which sets FRAME and starts a new packet. The outcome for the
+packet depends on the flit:
 
 * A stray flit is dropped alone, and the ingress stays outside a packet.
 * A flit with ``lnki_sop`` ends any packet in progress, which is dropped. The flit starts
@@ -413,9 +414,10 @@ Flits
 
 A packet appears on consecutive core cycles with ``vaultv_valid`` high on each flit,
 ``vaultv_sop`` on the first and ``vaultv_eop`` on the last. The next packet can start
-in the next cycle. While ``vaultv_valid`` is low, ``vaultv_sop``, ``vaultv_eop`` and
-``vaultv_flit`` are 0 once the core has been reset. There is no back-pressure,
-because the pool already holds the slots that the packet needs.
+in the next cycle. While ``vaultv_valid`` is low, ``vaultv_sop`` and ``vaultv_eop`` are
+0 once the core has been reset, and so is ``vaultv_flit`` except while ``rst_core_n`` is
+low. There is no back-pressure, because the pool already holds the slots that the
+packet needs.
 
 A packet that a link accepts whole is delivered once, whole and unchanged except
 for header bits [57:56], at the vault that its header selects. Packets of one link to
@@ -589,8 +591,8 @@ mapped, and an address with bits [1:0] not 0 is unmapped.
    * - INIT_CREDITS
      - [5:0]
      - Slots in each vault controller's command queue (reset 16), 5 to 63. A smaller
-       value would leave longer packets waiting for ever, so releases 1.1 and 1.2 refuse
-       it (see `Responses`_). Release 1.0 takes any value.
+       value would leave longer packets waiting for ever, so it is refused (see
+       `Responses`_).
    * - LINK_ERROR
      - [4i]
      - FRAME of link i
@@ -631,9 +633,8 @@ Responses
      - Writes each byte whose ``s_axi_wstrb`` bit is 1. While the core is in reset the
        register keeps its reset value.
    * - write to INIT_CREDITS with ``s_axi_wstrb[0]`` 1 and ``s_axi_wdata[5:0]`` below 5
-     - SLVERR (1.1, 1.2)
-     - None. No bit of the register changes, also while the core is in reset. Release
-       1.0 answers OKAY and writes the value.
+     - SLVERR
+     - None. No bit of the register changes, also while the core is in reset.
    * - write to LINK_ERROR, POOL_ERROR or PKT_COUNT
      - SLVERR
      - None
@@ -688,7 +689,9 @@ synchronized inside the block. Each pin must stay low for at least 8 cycles of e
 clock that its logic runs on. For ``rst_core_n`` this includes the link clocks. All link
 clocks must run while ``rst_core_n`` is low and until the links have returned their
 windows, because the core leaves reset only after every ingress has acknowledged the
-hold.
+hold. At other times a link clock can stop while its link is idle. A packet is committed
+at the second ``clk_lnki`` edge after the edge that samples its tail, and the link
+returns credits once its clock runs again.
 
 No port accepts a transfer while the logic behind it is in reset. Each reset, with its
 internal extension, puts the ports behind it in this state:
@@ -785,8 +788,8 @@ The AXI4-Lite slave keeps working across a core reset, and ``clk_ctl`` keeps its
 No transfer is lost. Reads return the reset values. Writes to HASH_SEL and
 INIT_CREDITS accepted while ``rst_core_n`` is low, or within 32 ``clk_core`` cycles
 after its release, complete with OKAY but can leave the register at its reset value.
-Later writes take effect. In releases 1.1 and 1.2 an INIT_CREDITS write below 5 gets SLVERR at
-any of these times, as under `Responses`_, and changes nothing.
+Later writes take effect. An INIT_CREDITS write below 5 gets SLVERR at any of these
+times, as under `Responses`_, and changes nothing.
 
 Link reset
 ~~~~~~~~~~
@@ -913,15 +916,12 @@ Outcomes where requests meet
      - Each pool becomes the new value less the slots its vault holds, or 0 while
        the vault holds more.
    * - HASH_SEL or INIT_CREDITS written while the core is in reset
-     - OKAY, and the register keeps its reset value. In releases 1.1 and 1.2 an
-       INIT_CREDITS value below 5 gets SLVERR instead (1.0: OKAY).
-   * - INIT_CREDITS written below 5 while the links send (1.1, 1.2)
+     - OKAY, and the register keeps its reset value. An INIT_CREDITS value below 5
+       gets SLVERR instead.
+   * - INIT_CREDITS written below 5 while the links send
      - SLVERR. The register and every pool keep their values, and traffic goes on.
-       Release 1.0 answers OKAY and loads the value into every pool.
    * - INIT_CREDITS written below 5 in the first ``clk_ctl`` cycle after a core reset
-       (1.1, 1.2)
-     - SLVERR, and the register keeps its reset value (1.0: OKAY, and the register
-       can keep its reset value or take the new one).
+     - SLVERR, and the register keeps its reset value.
    * - A flit offered with no credit outstanding
      - CREDIT is set, and the flit and its packet are dropped.
    * - A bad packet

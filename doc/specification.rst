@@ -1152,3 +1152,5 @@ rule in ``rtl/ctl_regs.sv`` and the testbench (``init_credits_min`` and the
 one tie cell for each macro's write-mask pins, the 22% slew margin on the global route
 and wide leaves cut at the depth of the others. Its ports, pin positions and order,
 outline and macro placement are those of 1.1. Run r20 signed it off.
+Release 1.3 is 1.2 with the spare cells above, on 1.2's ports, pins, outline and
+macros, and run r23 signed it off.
