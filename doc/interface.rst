@@ -343,7 +343,8 @@ holds more than 16.
 host's count is taken as zero. The host must clear its counter when either reset is
 asserted and ignore ``lnki_credit`` while that reset pin is low. The block returns no
 credit while the link or the core is in reset, and this includes the internal
-extension of each reset (the link flush and the core hold). When the reset and its
+extension of each reset (the link flush or the core hold, and six link cycles after
+it). When the reset and its
 extension have ended, the block returns the full window of 16 credits. The split over
 cycles is free, and it takes at least two cycles because one cycle carries at most 15.
 The first credit after a reset therefore shows that the link is ready. The host can
@@ -653,6 +654,8 @@ input. With nothing outstanding in its direction, the slave accepts a read withi
 ``clk_ctl`` cycles of ``s_axi_arvalid``, and a write within 4 cycles of the later of
 ``s_axi_awvalid`` and ``s_axi_wvalid``. It gives the response within 4 more cycles of
 the last handshake. The response then waits for ``s_axi_bready`` or ``s_axi_rready``.
+After a write that changes HASH_SEL, the next write is accepted no earlier than the
+fourth ``clk_ctl`` edge after it.
 
 A write takes effect at the edge of its last handshake (address or data). A read
 returns the value at the edge of its address handshake. A read and a write of one

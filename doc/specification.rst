@@ -371,6 +371,28 @@ steps, and the window would then be returned over slots still in use (DR-21). Th
 behaviour of each reset at the ports is given in the *Reedmace-XBAR interface*, section
 Resets.
 
+Each ingress stays blocked for six more link cycles after its reset, flush and hold
+have ended, and returns no credit before. Until they end it samples HASH_SEL in every
+cycle into a sample register. The six cycles count from the last sample, and at the
+sixth edge the sample is copied into the steering copy, unless the toggle loads the copy
+at the same edge, which takes priority. Because the ten HASH_SEL bits cross with no
+bound on their skew, the last sample can hold a mix of two values if a write lands at
+that edge. The write's toggle is launched one ``clk_ctl`` period after the field and
+crosses within 1,280 ps, so it reaches the first synchronizer stage within 3.5 ns of
+the sample, before the third link edge, and it reloads both the copy and the sample at
+the fifth edge at the latest.
+
+Outside reset the copy is loaded on the toggle alone, at most 7.4 ns after the change
+(one ``clk_ctl`` period, the crossing and three link edges). The AXI4-Lite slave
+therefore accepts no write before the fourth ``clk_ctl`` edge after a HASH_SEL change,
+8.9 ns later, so the field is stable whenever a link loads it. The steering copy only
+holds values that HASH_SEL has had, and a link leaves reset with the current HASH_SEL
+(DR-37, DR-39).
+
+The CREDIT check of a flit leaves out the credits launched at the edge that samples
+the flit, because the host adds them to its counter only at the end of that cycle
+(DR-38).
+
 In shift mode ``scan_mode`` selects ``scan_clk`` at every root, every gate opens through
 its test enable, and each reset synchronizer is bypassed to its pin. The 16 chains stay
 within one clock domain, hold at most 1,200 flops each, are stitched in placement

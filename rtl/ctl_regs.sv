@@ -85,6 +85,7 @@ module ctl_regs (
   logic [4:0]      field_b;
   logic [9:0]      hash_next;
   logic            hash_changed;
+  logic [1:0]      hash_wait;
   logic [5:0]      credits;
   logic [3:0][2:0] link_errors_sync;
   logic [15:0]     link_error_view;
@@ -101,8 +102,8 @@ module ctl_regs (
   // Handshakes
   // Ready and valid outputs come from flops only. Each is low from the first or second clk_ctl edge after the
   // pin reset, because the synchronizer asserts at any time within the cycle.
-  assign s_axi_awready = running && !aw_held && !s_axi_bvalid;
-  assign s_axi_wready = running && !w_held && !s_axi_bvalid;
+  assign s_axi_awready = running && !aw_held && !s_axi_bvalid && hash_wait == '0;
+  assign s_axi_wready = running && !w_held && !s_axi_bvalid && hash_wait == '0;
   assign s_axi_arready = running && !s_axi_rvalid;
 
   assign aw_fire = s_axi_awvalid && s_axi_awready;
@@ -204,6 +205,20 @@ module ctl_regs (
       if (hash_changed) begin
         hash_toggle <= !hash_toggle;
       end
+    end
+  end
+
+  // Space HASH_SEL changes
+  // A link loads its copy up to 7.4 ns after a change takes effect (the toggle's
+  // clk_ctl period, its crossing and three link edges), so no write is accepted
+  // before the fourth clk_ctl edge after a change.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hash_wait <= '0;
+    end else if (write_now && write_hash && hash_next != hash_sel) begin
+      hash_wait <= 2'd3;
+    end else if (hash_wait != '0) begin
+      hash_wait <= hash_wait - 2'd1;
     end
   end
 
