@@ -349,7 +349,8 @@ extension have ended, the block returns the full window of 16 credits. The split
 cycles is free, and it takes at least two cycles because one cycle carries at most 15.
 The first credit after a reset therefore shows that the link is ready. The host can
 send a flit in the cycle after it samples that credit, and the flit is accepted
-normally.
+normally. A flit offered in the cycle before the first credit is judged, and because
+no credit is on its way it sets CREDIT.
 
 Flits offered while the link or the core is in reset are ignored. They set no error
 bit and use no credit.

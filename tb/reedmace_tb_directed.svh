@@ -1,8 +1,9 @@
 // Directed runs where requests meet
 
-  string directed_runs [8] = '{"two_links_one_vault", "credit_with_match", "write_in_traffic",
-                               "link_reset_in_traffic", "core_reset_in_traffic", "ctl_reset_in_traffic",
-                               "link_reset_after_tail", "init_credits_min"};
+  string directed_runs [10] = '{"two_links_one_vault", "credit_with_match", "write_in_traffic",
+                                "link_reset_in_traffic", "core_reset_in_traffic", "ctl_reset_in_traffic",
+                                "link_reset_after_tail", "init_credits_min", "credit_in_flight",
+                                "hash_skew_at_release"};
 
   // Background traffic
   bit      background_on;
@@ -887,3 +888,449 @@
     wait_hosts_idle(4000);
     drain_and_check();
   endtask
+
+  // Flits sent just before a credit return
+
+  // Queue a one-flit packet that the host sends with no credit, so that it must be dropped with CREDIT
+  function automatic int queue_without_credit(int link, int vault);
+    queue_bad(link, vault, 1, 1, 0);
+    packets[host_queue[link][$]].no_credit = 1;
+    return host_queue[link][$];
+  endfunction
+
+  // Read LINK_ERROR and check the CREDIT bit of one link, the other bits against the model
+  task automatic check_credit_bit(int link, bit expected, string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] credit_bit;
+    credit_bit = 32'(CREDIT) << (4 * link);
+    core_cycles(40);
+    reg_read(LINK_ERROR, data, response);
+    if (response !== OKAY || (data & ~credit_bit) !== (link_error_model & ~credit_bit)) begin
+      fail($sformatf("%s: LINK_ERROR reads %h %b, expected %h apart from CREDIT of link %0d", what, data, response, link_error_model, link));
+    end else if (expected && (data & credit_bit) == 0) begin
+      fail($sformatf("%s: CREDIT of link %0d is not set", what, link));
+    end
+    link_error_model = (link_error_model & ~credit_bit) | (data & credit_bit);
+  endtask
+
+  // Send with no credit in every cycle until the block shows a freed slot, then once with that credit
+  task automatic send_before_freed_slot(int link);
+    localparam int FULL = 9;
+    localparam int OTHER = 4;
+    int probes [$];
+    int legal [$];
+    wait_credits_returned(3000);
+    wait_full_windows(300);
+
+    // Fill the queue of FULL behind an empty pool, so that the host holds no credit
+    empty_pool(FULL, (link + 1) % LINKS);
+    for (int count = 0; count < WINDOW; count++) queue_good(link, FULL, 1);
+    wait_link_idle(link, 600);
+    core_cycles(60);
+    if (host_credits[link] != 0 || lnk_credit[link] != 0) begin
+      fail($sformatf("link %0d has a full queue for vault %0d, host holds %0d credits and sees %0d", link, FULL, host_credits[link], lnk_credit[link]));
+    end
+
+    // Free one slot and send every cycle until its credit shows
+    vault_allow[FULL] = 1;
+    do begin
+      link_edge(link);
+      if (lnk_credit[link] != 0) break;
+      probes.push_back(queue_without_credit(link, OTHER));
+    end while (probes.size() < 400);
+    if (lnk_credit[link] != 1) fail($sformatf("link %0d returned %0d credits for one freed slot", link, lnk_credit[link]));
+
+    // Send once with the credit, which the host adds at the end of this cycle
+    legal.push_back(queue_packet(link, OTHER, 1));
+    note($sformatf("link %0d: %0d flits sent with no credit, the last in the cycle before the credit, then one with the credit", link, probes.size()));
+    wait_packets(legal, 600, $sformatf("link %0d packet sent with the returned credit", link));
+    foreach (probes[index]) begin
+      if (packets[probes[index]].state != DROPPED) fail($sformatf("link %0d packet %0d, sent with no credit, was not dropped", link, probes[index]));
+    end
+    check_credit_bit(link, 1, $sformatf("link %0d after a flit sent one cycle before the credit", link));
+
+    // Release the vault and wait for the whole window
+    vault_keep[FULL] = 0;
+    wait_delivered(2000);
+    wait_full_windows(300);
+    note($sformatf("link %0d: the flit of the cycle before the credit dropped with CREDIT, the next delivered, window 16", link));
+  endtask
+
+  // After a link reset, send with no credit in the chosen cycles before the first credit, then once with it
+  // A target of 0 sends in every cycle. The output gives the cycle of the first credit, counted from the release.
+  task automatic send_before_first_credit(int link, int target, output int first, output int sent);
+    localparam int OTHER = 6;
+    int probes [$];
+    int legal [$];
+    int cycle;
+    wait_delivered(2000);
+    wait_full_windows(300);
+    first = -1;
+    sent = -1;
+    fork
+      pulse_link_reset(link, 8, 0);
+      begin
+        wait (!rst_lnk_n[link]);
+        wait (rst_lnk_n[link]);
+        cycle = 0;
+        do begin
+          link_edge(link);
+          cycle++;
+          if (lnk_credit[link] != 0) begin
+            first = cycle;
+            legal.push_back(queue_packet(link, OTHER, 1));
+          end else if (target == 0 || cycle == target) begin
+            probes.push_back(queue_without_credit(link, OTHER));
+            sent = cycle;
+          end
+        end while (first < 0 && cycle < 400);
+      end
+    join
+    wait_packets(legal, 600, $sformatf("link %0d packet sent at its first credit", link));
+    wait_delivered(2000);
+    wait_full_windows(300);
+    foreach (probes[index]) begin
+      if (packets[probes[index]].state != DROPPED) fail($sformatf("link %0d packet %0d, sent with no credit after the reset, was not dropped", link, probes[index]));
+    end
+  endtask
+
+  task automatic run_credit_in_flight();
+    set_all_vault_delays(1, 4);
+
+    // Free a slot while the host holds no credit
+    for (int link = 0; link < link_total; link++) send_before_freed_slot(link);
+
+    // Aim at the cycles before the first credit after a link reset
+    for (int link = 0; link < link_total; link++) begin
+      int first;
+      int sent;
+      int hits;
+      send_before_first_credit(link, 0, first, sent);
+      check_credit_bit(link, 1, $sformatf("link %0d after flits sent with no credit up to its first credit", link));
+      note($sformatf("link %0d: no-credit flits in the %0d link cycles before its first credit all dropped, CREDIT set, window 16", link, first - 1));
+
+      // Send once, aimed at the cycle before the first credit
+      hits = 0;
+      for (int attempt = 0; attempt < 6 && hits < 2; attempt++) begin
+        int target;
+        target = first - 1;
+        send_before_first_credit(link, target, first, sent);
+        if (sent == first - 1) begin
+          hits++;
+          check_credit_bit(link, 1, $sformatf("link %0d after one flit sent with no credit in the cycle before its first credit", link));
+          note($sformatf("link %0d: flit of link cycle %0d after the release, just before the first credit, dropped with CREDIT", link, sent));
+        end else begin
+          check_credit_bit(link, 0, $sformatf("link %0d after one flit sent with no credit in link cycle %0d, first credit in %0d", link, sent, first));
+        end
+      end
+      if (hits == 0) fail($sformatf("link %0d: no flit landed in the cycle before the first credit in 6 resets", link));
+    end
+    drain_and_check();
+  endtask
+
+  // HASH_SEL written as a link leaves reset
+
+  // tb/run.sh defines HASH_COPY_CHECK for its RTL builds. The run forces the HASH_SEL inputs of one ingress and reads
+  // its steering copy, and sign-off's bench rules allow no reference into dut, so its builds leave the run out.
+`ifdef HASH_COPY_CHECK
+  // Each HASH_SEL bit reaches a link within one link period of the register, so no bit changes later than 1.27 ns
+  localparam realtime SKEW_EARLY = 0.02;
+  localparam realtime SKEW_BOUND = 1.27;
+
+  logic [9:0] skew_bus [LINKS];
+  logic       skew_toggle [LINKS];
+  bit         skew_on [LINKS];
+  bit         hash_seen [logic [9:0]];
+  bit         copy_check_on;
+  bit         copy_live [LINKS];
+
+  // Keep every value that HASH_SEL has had
+  initial begin
+    forever begin
+      @(dut.hash_sel);
+      if (!$isunknown(dut.hash_sel)) hash_seen[dut.hash_sel] = 1;
+    end
+  end
+
+  for (genvar link = 0; link < LINKS; link++) begin : hash_skew
+
+    // Drive the ingress inputs from the bench while its link is under test
+    initial begin
+      forever begin
+        wait (skew_on[link]);
+        force dut.g_link[link].u_ingress.hash_sel = skew_bus[link];
+        force dut.g_link[link].u_ingress.hash_toggle = skew_toggle[link];
+        wait (!skew_on[link]);
+        release dut.g_link[link].u_ingress.hash_sel;
+        release dut.g_link[link].u_ingress.hash_toggle;
+      end
+    end
+
+    // Check the forced inputs, and the steering copy from the first credit after each reset
+    initial begin
+      logic [9:0] copy;
+      forever begin
+        @(posedge clk_lnk[link]);
+        #(CORE_MONITOR);
+        if (!rst_core_n || !rst_lnk_n[link]) copy_live[link] = 0;
+        else if (lnk_credit[link] != 0) copy_live[link] = 1;
+        if (skew_on[link] && dut.g_link[link].u_ingress.hash_sel !== skew_bus[link]) begin
+          fail($sformatf("the force on the HASH_SEL inputs of link %0d did not take", link));
+        end
+        copy = {dut.g_link[link].u_ingress.hash_field_b, dut.g_link[link].u_ingress.hash_field_a};
+        if (copy_check_on && copy_live[link] && !hash_seen.exists(copy)) begin
+          fail($sformatf("link %0d steers by FIELD_A %0d FIELD_B %0d out of reset, a value that HASH_SEL never had, so its copy took a mix of two values",
+                         link, copy[4:0], copy[9:5]));
+        end
+      end
+    end
+  end
+
+  // Use the bench's half periods, because each rounds to a whole picosecond and their sum can differ from period_ns
+  function automatic realtime core_period();
+    return core_low + core_high;
+  endfunction
+
+  function automatic logic [31:0] hash_register(logic [9:0] bus);
+    return {19'd0, bus[9:5], 3'd0, bus[4:0]};
+  endfunction
+
+  function automatic realtime link_edge_time(int link, longint index);
+    return LINK_PHASE[link] + index * LINK_PERIOD;
+  endfunction
+
+  // Index of the first link edge after a moment, where edge 0 is the first rising edge
+  function automatic longint link_edge_after(int link, realtime moment);
+    return longint'($floor((moment - LINK_PHASE[link]) / LINK_PERIOD + 1.0e-6)) + 1;
+  endfunction
+
+  task automatic wait_link_edge_index(int link, longint index);
+    while (link_cycle[link] - 1 < index) link_edge(link);
+  endtask
+
+  task automatic wait_core_edge_at(realtime moment);
+    while (core_edge_time < moment - 0.01) core_edge();
+  endtask
+
+  // Assert rst_lnki_n at the next link edge and return that edge
+  task automatic assert_link_reset(int link, output longint asserted);
+    link_edge(link);
+    asserted = link_cycle[link] - 1;
+    rst_lnk_n[link] = 0;
+    link_flushed(link);
+    link_error_model &= ~(32'h7 << (4 * link));
+  endtask
+
+  // Release rst_lnki_n at a link edge and return the edge that launches the first credit
+  task automatic release_link_reset(int link, longint release_edge, output longint first);
+    wait_link_edge_index(link, release_edge);
+    rst_lnk_n[link] = 1;
+    first = -1;
+    for (int waited = 0; first < 0; waited++) begin
+      link_edge(link);
+      if (lnk_credit[link] != 0) first = link_cycle[link] - 1;
+      if (waited > 322) begin
+        fail($sformatf("link %0d returned no credit within 320 link cycles of its reset", link));
+        break;
+      end
+    end
+  endtask
+
+  // Offer a HASH_SEL write at a clk_ctl edge and return its write result
+  task automatic write_hash_at(realtime pickup, logic [31:0] value, output write_result_t written);
+    wait_core_edge_at(pickup);
+    if (!ctl_edge || write_active || write_requests.size() > 0) fail("HASH_SEL write could not be offered at its clk_ctl edge");
+    write_requests.push_back('{HASH_SEL, value, 4'hF, 0, 0, 0});
+    while (write_results.size() == 0) core_cycles(1);
+    written = write_results.pop_front();
+    if (written.response !== OKAY) fail($sformatf("HASH_SEL write of %h answered %b", value, written.response));
+  endtask
+
+  // Change the early bits just after the register and the rest just after the next link edge, within the bound
+  task automatic skew_hash_bits(int link, logic [9:0] old_bus, logic [9:0] new_bus, logic [9:0] early, output realtime changed,
+                                output longint mixed);
+    longint index;
+    realtime late;
+    wait (dut.hash_sel !== old_bus);
+    changed = $realtime;
+    if (dut.hash_sel !== new_bus) fail($sformatf("HASH_SEL changed from %h to %h, written %h", old_bus, dut.hash_sel, new_bus));
+    #(SKEW_EARLY);
+    skew_bus[link] = (old_bus & ~early) | (new_bus & early);
+    index = link_edge_after(link, $realtime);
+    late = link_edge_time(link, index) + 0.15;
+    if (late > changed + SKEW_BOUND) late = changed + SKEW_BOUND;
+    mixed = late > link_edge_time(link, index) ? index : -1;
+    #(late - $realtime);
+    skew_bus[link] = new_bus;
+  endtask
+
+  task automatic delay_hash_toggle(int link, realtime delay);
+    logic start;
+    start = skew_toggle[link];
+    wait (dut.hash_toggle !== start);
+    #(delay);
+    skew_toggle[link] = dut.hash_toggle;
+  endtask
+
+  function automatic int queue_header(int link, logic [33:0] address);
+    packet_t packet;
+    int id;
+    id = queue_packet(link, 0, 1);
+    packet = packets[id];
+    packet.flit[0][55:22] = address;
+    packet.vault = vault_of(address, hash_model);
+    packets[id] = packet;
+    return id;
+  endfunction
+
+  // Find the clk_ctl cycles from a write's first valid to its handshake
+  task automatic measure_write_latency(output int cycles);
+    write_result_t written;
+    realtime pickup;
+    core_edge();
+    pickup = ctl_edge ? core_edge_time + 2 * core_period() : core_edge_time + core_period();
+    write_hash_at(pickup, hash_model, written);
+    cycles = int'((written.accept_time - pickup) / (2 * core_period()));
+  endtask
+
+  // One write of HASH_SEL aimed so that its mixed value is sampled lead link cycles before the first credit
+  // The output gives the lead reached, or -99 when no link edge fell inside the skew.
+  task automatic skew_trial(int link, int lead, int first_bit, realtime toggle_delay, int write_cycles, ref int flush_cycles [LINKS],
+                            output int reached);
+    logic [9:0] old_bus;
+    logic [9:0] new_bus;
+    logic [9:0] early;
+    longint asserted;
+    longint release_edge;
+    longint first;
+    longint mixed;
+    longint planned;
+    realtime pickup;
+    realtime changed;
+    realtime base;
+    write_result_t written;
+    int ids [$];
+    reached = -99;
+    wait_delivered(2000);
+    wait_full_windows(300);
+
+    // Swap FIELD_A between 4 and 7, so that the two mixes are 5 and 6
+    old_bus = dut.hash_sel;
+    new_bus = old_bus ^ 10'b00011;
+    early = first_bit ? 10'b00010 : 10'b00001;
+    skew_bus[link] = old_bus;
+    skew_toggle[link] = dut.hash_toggle;
+    skew_on[link] = 1;
+    assert_link_reset(link, asserted);
+
+    // Queue headers for the first credits, so that they meet the copy that the link left reset with
+    // Address 0xF0 gives a different vault for each FIELD_A from 4 to 7, so it goes first. Address 0x20 goes to
+    // vault 2 with FIELD_A 4, 0 with 7 and 1 with the mix 5.
+    hash_before = hash_register(old_bus);
+    hash_model = hash_register(new_bus);
+    ids.push_back(queue_header(link, 34'hF0));
+    ids.push_back(queue_header(link, 34'h20));
+    ids.push_back(queue_header(link, {random32(), 2'b00}));
+
+    // Choose a clk_ctl edge for the write and a release edge that put the mixed sample at the lead
+    core_edge();
+    base = ctl_edge ? core_edge_time : core_edge_time + core_period();
+    release_edge = -1;
+    for (int step = 1; step < 64 && release_edge < 0; step++) begin
+      realtime effect;
+      realtime gap;
+      pickup = base + 2 * step * core_period();
+      effect = pickup + 2 * write_cycles * core_period();
+      planned = link_edge_after(link, effect + SKEW_EARLY);
+      gap = link_edge_time(link, planned) - effect;
+      if (gap < 0.1 || gap > SKEW_BOUND - 0.17) continue;
+      if (planned + lead - flush_cycles[link] < asserted + 8) continue;
+      if (link_edge_time(link, planned + lead - flush_cycles[link]) < $realtime + LINK_PERIOD) continue;
+      release_edge = planned + lead - flush_cycles[link];
+    end
+    if (release_edge < 0) begin
+      fail($sformatf("no write time found for link %0d at lead %0d", link, lead));
+      release_link_reset(link, asserted + 8, first);
+      skew_on[link] = 0;
+      return;
+    end
+    hash_change_start = pickup + 2 * write_cycles * core_period();
+    hash_change_settled = 0;
+    hash_change_on = 1;
+
+    fork
+      release_link_reset(link, release_edge, first);
+      begin
+        write_hash_at(pickup, hash_register(new_bus), written);
+        hash_change_settled = written.response_time + 16 * LINK_PERIOD;
+      end
+      skew_hash_bits(link, old_bus, new_bus, early, changed, mixed);
+      delay_hash_toggle(link, toggle_delay);
+    join
+    if (changed < hash_change_start - 0.01 || changed > hash_change_start + 0.01) begin
+      fail($sformatf("HASH_SEL write took effect at %0.3f ns, planned for %0.3f ns", changed, hash_change_start));
+    end
+    flush_cycles[link] = int'(first - release_edge);
+    if (mixed >= 0) reached = int'(first - mixed);
+    wait_packets(ids, 1000, $sformatf("headers sent by link %0d at its first credits", link));
+
+    // Send a header 16 link cycles after the response, which must use the new value
+    while ($realtime < hash_change_settled) core_cycles(1);
+    ids.delete();
+    ids.push_back(queue_header(link, 34'hF0));
+    wait_packets(ids, 1000, $sformatf("header sent by link %0d after the write settled", link));
+    hash_change_on = 0;
+    skew_on[link] = 0;
+    if (mixed >= 0) begin
+      note($sformatf("link %0d: HASH_SEL %h to %h with bit %0d first and the toggle %0.2f ns late, mix sampled %0d link cycles before the first credit",
+                     link, hash_before, hash_model, first_bit, toggle_delay, reached));
+    end else begin
+      note($sformatf("link %0d: HASH_SEL %h to %h, no link edge fell inside the skew", link, hash_before, hash_model));
+    end
+  endtask
+
+  task automatic run_hash_skew_at_release();
+    int write_cycles;
+    int flush_cycles [LINKS];
+    int covered [int];
+    set_all_vault_delays(1, 4);
+    copy_check_on = 1;
+
+    // Measure the write latency and each link's flush
+    measure_write_latency(write_cycles);
+    for (int link = 0; link < link_total; link++) begin
+      longint asserted;
+      longint first;
+      assert_link_reset(link, asserted);
+      release_link_reset(link, asserted + 8, first);
+      flush_cycles[link] = int'(first - asserted - 8);
+      note($sformatf("link %0d returns its first credit %0d link cycles after the release", link, flush_cycles[link]));
+    end
+    note($sformatf("a HASH_SEL write takes effect %0d clk_ctl cycles after its valid", write_cycles));
+
+    // Try each lead on four links, with both mixes and the toggle early or late
+    // The value swaps in every write, so the bit that changes first alternates every two writes.
+    for (int lead = -2; lead <= 14; lead++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        int reached;
+        skew_trial((lead + 2 + variant) % LINKS, lead, variant / 2, (lead + 2 + variant) % 2 ? 1.2 : 0.05, write_cycles, flush_cycles, reached);
+        if (covered.exists(reached)) covered[reached]++;
+        else covered[reached] = 1;
+      end
+    end
+    copy_check_on = 0;
+
+    // Check that every lead had a mixed sample
+    for (int lead = -2; lead <= 14; lead++) begin
+      if (!covered.exists(lead)) fail($sformatf("no mixed HASH_SEL was sampled %0d link cycles before a first credit", lead));
+    end
+    note($sformatf("mixed HASH_SEL sampled at every link edge from 14 cycles before the first credit to 2 after it, %0d writes, every header steered by the old or the new value",
+                   17 * 4));
+    drain_and_check();
+  endtask
+`else
+  task automatic run_hash_skew_at_release();
+    fail("this build leaves out the HASH_SEL skew run, because it needs HASH_COPY_CHECK");
+  endtask
+`endif

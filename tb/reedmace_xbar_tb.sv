@@ -433,13 +433,21 @@ module reedmace_xbar_tb;
     end
     packet = packets[id];
     case (packet.state)
-      DROPPED: fail($sformatf("vault %0d delivered packet %0d, which had to be dropped", vault, id));
+      DROPPED: begin
+        if (packet.no_credit) fail($sformatf("vault %0d delivered packet %0d, which link %0d sent with no credit on its way, so it had to be dropped with CREDIT", vault, id, packet.link));
+        else fail($sformatf("vault %0d delivered packet %0d, which had to be dropped", vault, id));
+      end
       DELIVERED: fail($sformatf("vault %0d delivered packet %0d a second time", vault, id));
       QUEUED, SENDING: fail($sformatf("vault %0d delivered packet %0d before its tail was sent", vault, id));
       default: ;
     endcase
     if (packet.state != EXPECTED && packet.state != OPTIONAL) return;
     if (packet.vault_other == vault) packet.vault = vault;
+    if (packet.vault != vault && packet.vault_other >= 0) begin
+      fail($sformatf("packet %0d from link %0d went to vault %0d, but HASH_SEL %h gives vault %0d and HASH_SEL %h gives %0d, so the link steered by neither value",
+                     id, packet.link, vault, hash_before, packet.vault, hash_model, packet.vault_other));
+      return;
+    end
     if (packet.vault != vault) begin
       fail($sformatf("packet %0d from link %0d went to vault %0d, hash gives %0d", id, packet.link, vault, packet.vault));
       return;
@@ -2638,6 +2646,8 @@ module reedmace_xbar_tb;
       "ctl_reset_in_traffic": run_ctl_reset_in_traffic();
       "link_reset_after_tail": run_link_reset_after_tail();
       "init_credits_min": run_init_credits_min();
+      "credit_in_flight": run_credit_in_flight();
+      "hash_skew_at_release": run_hash_skew_at_release();
       default: ;
     endcase
     if (test_name inside {directed_runs}) run_finished = 1;

@@ -22,7 +22,7 @@ runs=(workload latency mixed hot_vault starve bad_packets registers reset_core r
 
 # List the directed runs where requests meet
 # The sign-off bench accepts at most twelve runs, so these run here only.
-directed=(two_links_one_vault credit_with_match write_in_traffic link_reset_in_traffic core_reset_in_traffic ctl_reset_in_traffic link_reset_after_tail init_credits_min)
+directed=(two_links_one_vault credit_with_match write_in_traffic link_reset_in_traffic core_reset_in_traffic ctl_reset_in_traffic link_reset_after_tail init_credits_min credit_in_flight hash_skew_at_release)
 if [ "${1:-}" = directed ]; then
   runs=("${directed[@]}")
 elif [ "${1:-}" = all ]; then
@@ -31,10 +31,10 @@ elif [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# Build the testbench with the gate enable check
-# The check reads gate enables inside the design, so only this RTL build defines it.
+# Build the testbench with the gate enable check and the HASH_SEL skew run
+# Both reach inside the design, so only this RTL build defines them.
 echo "building the bench into $build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DGATE_ENABLE_CHECK \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DGATE_ENABLE_CHECK -DHASH_COPY_CHECK \
   --top-module reedmace_xbar_tb -Itb -Mdir "$build/obj" -o reedmace_xbar_tb \
   tb/kit_cells.sv model/fakeregfile_128x64.sv $rtl tb/reedmace_xbar_tb.sv \
   > "$build/build.log" 2>&1
