@@ -8,7 +8,10 @@ faults that the Murphi models found in the settled behaviour. Rows DR-23 to DR-2
 come from a review of release 1.2's leaf rule (section *Clocking* of the
 specification: a wide leaf is cut into two leaves at the depth of the others), and
 rows DR-26 to DR-36 from a review of release 1.3's spare cells (section *Spare cells*),
-each of which read only the requirements and the changed plan. Cases marked as seen in
+each of which read only the requirements and the changed plan. Rows DR-37 and DR-38 are
+faults of release 1.3's link ingress against the interface, found after its release,
+and rows DR-39 and DR-40 come from a review of their fix (section *Resets and modes*)
+that read only the requirements, the plan and the changed sections. Cases marked as seen in
 the trial placement with spares were measured on that trial (the r21 record). Each row gives the failing
 case, its severity, the fix or the reason for none, and the testbench run, Murphi model,
 RTL assertion or flow run that covers it. The table names the checks, and their results
@@ -350,3 +353,46 @@ are kept in the run records.
        and leave them out of the logic figures. The kit's technology LEF carries no
        antenna rule.
      - SLVT and hold-count scripts, sign-off antenna
+   * - DR-37
+     - ``rst_lnki_n`` is released while HASH_SEL is written from FIELD_A 4 to 7. Bit 0
+       reaches the link before the edge at which its flush ends and bit 1 after it, so
+       the copy that the link loaded in reset holds FIELD_A 5. The host sends a header
+       for address 0x20 at its first credit, before the toggle has reloaded the copy,
+       and it goes to vault 1, which neither value selects.
+     - high
+     - In reset the link samples HASH_SEL into a sample register, stops at the edge at
+       which its reset, flush and hold end, and stays blocked for six more link cycles.
+       The sample reaches the steering copy at the sixth edge, and a toggle load at
+       that edge takes priority. The toggle of a change caught in flight reloads both
+       by the fifth edge.
+     - run hash_skew_at_release (``HASH_COPY_CHECK``), its mutant in ``make test``,
+       sign-off crossings
+   * - DR-38
+     - A link's queue for vault v is full, so the host holds no credit. The host sends a
+       flit in the cycle before a freed slot's credit appears, or in the cycle before
+       the first credit after a link reset. The flit is accepted, because the count
+       already holds the credit launched at the edge that samples it, and the next legal
+       flit is dropped with CREDIT.
+     - medium
+     - The CREDIT check compares the outstanding count with the credits launched at the
+       flit's sample edge, and the flit has a credit only while the count is higher.
+     - run credit_in_flight, its mutant in ``make test``
+   * - DR-39
+     - HASH_SEL is written twice, two ``clk_ctl`` cycles apart, with both writes changing
+       it. A link detects the first toggle and loads its copy while the second write's
+       bits are still crossing, and takes a value that HASH_SEL never had.
+     - medium
+     - The slave accepts no write before the fourth ``clk_ctl`` edge after a HASH_SEL
+       change. A link loads its copy at most 7.4 ns after a change, and the next
+       change comes 8.9 ns after it at the earliest.
+     - run registers (write spacing), run hash_skew_back_to_back (``HASH_COPY_CHECK``),
+       its mutant in ``make test``
+   * - DR-40
+     - A link clock is stopped while its link is idle, and HASH_SEL is changed twice.
+       The toggle returns to its old level, so the link sees no change when its clock
+       runs again and keeps steering by the old value.
+     - high
+     - Not changed. The interface asks for every link clock to run while HASH_SEL is
+       written. A request and acknowledge handshake for each link would remove the
+       rule.
+     - none, open

@@ -655,8 +655,9 @@ input. With nothing outstanding in its direction, the slave accepts a read withi
 ``clk_ctl`` cycles of ``s_axi_arvalid``, and a write within 4 cycles of the later of
 ``s_axi_awvalid`` and ``s_axi_wvalid``. It gives the response within 4 more cycles of
 the last handshake. The response then waits for ``s_axi_bready`` or ``s_axi_rready``.
-After a write that changes HASH_SEL, the next write is accepted no earlier than the
-fourth ``clk_ctl`` edge after it.
+After a write to HASH_SEL with a value other than its current one, the next write is
+accepted no earlier than the fourth ``clk_ctl`` edge after it. Other writes do not delay
+the next.
 
 A write takes effect at the edge of its last handshake (address or data). A read
 returns the value at the edge of its address handshake. A read and a write of one
@@ -681,7 +682,8 @@ whose header is sampled before the edge at which the write takes effect uses the
 value, and one sampled between the two uses either. Packets already queued keep the
 vault chosen when they arrived. Change HASH_SEL only with traffic stopped, because
 packets to one address before and after a change can go to different vaults, and their
-order is then free. While a link is in reset (its own or the core's), its copy loads the
+order is then free. Write HASH_SEL only while every link clock runs, because a link
+whose clock is stopped across two changes keeps the old value. While a link is in reset (its own or the core's), its copy loads the
 register in each cycle. A link therefore leaves reset with the current HASH_SEL.
 
 

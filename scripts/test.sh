@@ -31,8 +31,8 @@ echo "test: gate enable check on mutated RTL"
 tests/cases/gate_enable_mutants.sh | tee build/test/gate_mutants.log
 tally build/test/gate_mutants.log "tests/cases/gate_enable_mutants.sh"
 
-# Run the credit and HASH_SEL runs on the link ingress faults they cover
-echo "test: ingress runs on mutated RTL"
+# Run the credit and HASH_SEL runs on the ingress and register faults they cover
+echo "test: credit and HASH_SEL runs on mutated RTL"
 tests/cases/ingress_fault_mutants.sh | tee build/test/ingress_mutants.log
 tally build/test/ingress_mutants.log "tests/cases/ingress_fault_mutants.sh"
 

@@ -1,9 +1,9 @@
 // Directed runs where requests meet
 
-  string directed_runs [10] = '{"two_links_one_vault", "credit_with_match", "write_in_traffic",
+  string directed_runs [11] = '{"two_links_one_vault", "credit_with_match", "write_in_traffic",
                                 "link_reset_in_traffic", "core_reset_in_traffic", "ctl_reset_in_traffic",
                                 "link_reset_after_tail", "init_credits_min", "credit_in_flight",
-                                "hash_skew_at_release"};
+                                "hash_skew_at_release", "hash_skew_back_to_back"};
 
   // Background traffic
   bit      background_on;
@@ -1043,7 +1043,9 @@
   bit         skew_on [LINKS];
   bit         hash_seen [logic [9:0]];
   bit         copy_check_on;
+  string      copy_check_when;
   bit         copy_live [LINKS];
+  logic [9:0] steering_copy [LINKS];
 
   // Keep every value that HASH_SEL has had
   initial begin
@@ -1054,6 +1056,7 @@
   end
 
   for (genvar link = 0; link < LINKS; link++) begin : hash_skew
+    assign steering_copy[link] = {dut.g_link[link].u_ingress.hash_field_b, dut.g_link[link].u_ingress.hash_field_a};
 
     // Drive the ingress inputs from the bench while its link is under test
     initial begin
@@ -1078,10 +1081,10 @@
         if (skew_on[link] && dut.g_link[link].u_ingress.hash_sel !== skew_bus[link]) begin
           fail($sformatf("the force on the HASH_SEL inputs of link %0d did not take", link));
         end
-        copy = {dut.g_link[link].u_ingress.hash_field_b, dut.g_link[link].u_ingress.hash_field_a};
+        copy = steering_copy[link];
         if (copy_check_on && copy_live[link] && !hash_seen.exists(copy)) begin
-          fail($sformatf("link %0d steers by FIELD_A %0d FIELD_B %0d out of reset, a value that HASH_SEL never had, so its copy took a mix of two values",
-                         link, copy[4:0], copy[9:5]));
+          fail($sformatf("link %0d steers by FIELD_A %0d FIELD_B %0d %s, a value that HASH_SEL never had, so its copy took a mix of two values",
+                         link, copy[4:0], copy[9:5], copy_check_when));
         end
       end
     end
@@ -1296,6 +1299,7 @@
     int covered [int];
     set_all_vault_delays(1, 4);
     copy_check_on = 1;
+    copy_check_when = "out of reset";
 
     // Measure the write latency and each link's flush
     measure_write_latency(write_cycles);
@@ -1329,8 +1333,157 @@
                    17 * 4));
     drain_and_check();
   endtask
+
+  // Two HASH_SEL changes as close together as the slave accepts them
+
+  // Return the link edge at which the steering copy of a link first differs from a value, or -1
+  task automatic wait_copy_load(int link, logic [9:0] from, output longint load_edge);
+    load_edge = -1;
+    for (int waited = 0; waited < 20 && load_edge < 0; waited++) begin
+      @(posedge clk_lnk[link]);
+      #(CORE_MONITOR);
+      if (steering_copy[link] !== from) load_edge = link_cycle[link] - 1;
+    end
+  endtask
+
+  // Change HASH_SEL and change it back at the first write that the slave accepts after it
+  // The first change lands a chosen time before a link edge, and the second change is skewed so that its early bit
+  // reaches the link before the next link edge and the others just after it. The output gives that edge less the edge
+  // that loaded the copy for the first change, or -99 when no link edge fell inside the skew or the copy never moved.
+  task automatic back_to_back_trial(int link, realtime lead_target, int first_bit, realtime toggle_delay, int write_cycles,
+                                    output int reached, output realtime margin);
+    logic [9:0] old_bus;
+    logic [9:0] new_bus;
+    logic [9:0] early;
+    longint load_edge;
+    longint mixed;
+    realtime base;
+    realtime pickup;
+    realtime effect;
+    realtime best_error;
+    realtime second_changed;
+    realtime settled;
+    write_result_t first_result;
+    write_result_t second_result;
+    int ids [$];
+    reached = -99;
+    margin = 0;
+    wait_delivered(2000);
+    wait_full_windows(300);
+
+    // Swap FIELD_A from 4 to 7 and back, so that a mix of the two reads 5 or 6
+    old_bus = dut.hash_sel;
+    new_bus = old_bus ^ 10'b00011;
+    early = first_bit ? 10'b00010 : 10'b00001;
+    skew_bus[link] = old_bus;
+    skew_toggle[link] = dut.hash_toggle;
+    skew_on[link] = 1;
+
+    // Choose the clk_ctl edge whose write lands the first change nearest the lead before a link edge
+    core_edge();
+    base = ctl_edge ? core_edge_time : core_edge_time + core_period();
+    best_error = LINK_PERIOD;
+    pickup = 0;
+    for (int step = 2; step < 66; step++) begin
+      realtime landing;
+      realtime lead;
+      realtime error;
+      landing = base + 2 * (step + write_cycles) * core_period();
+      lead = link_edge_time(link, link_edge_after(link, landing)) - landing;
+      error = lead > lead_target ? lead - lead_target : lead_target - lead;
+      if (error < best_error) begin
+        best_error = error;
+        pickup = base + 2 * step * core_period();
+      end
+    end
+    effect = pickup + 2 * write_cycles * core_period();
+
+    // Headers sampled between the first change and the settling of the second may take the old or the new vault
+    // Address 0xF0 gives a different vault for each FIELD_A from 4 to 7.
+    hash_before = hash_register(old_bus);
+    hash_model = hash_register(new_bus);
+    hash_change_start = effect;
+    hash_change_settled = 0;
+    hash_change_on = 1;
+
+    fork
+      begin
+        wait_core_edge_at(pickup);
+        if (!ctl_edge || write_active || write_requests.size() > 0) fail("HASH_SEL writes could not be offered at their clk_ctl edge");
+        for (int count = 0; count < WINDOW; count++) ids.push_back(queue_header(link, 34'hF0));
+        write_pair('{HASH_SEL, hash_register(new_bus), 4'hF, 0, 0, 0}, '{HASH_SEL, hash_register(old_bus), 4'hF, 0, 0, 0},
+                   first_result, second_result);
+      end
+      begin
+        wait (dut.hash_sel !== old_bus);
+        if ($realtime < effect - 0.01 || $realtime > effect + 0.01) fail($sformatf("HASH_SEL write took effect at %0.3f ns, planned for %0.3f ns", $realtime, effect));
+        #(SKEW_EARLY);
+        skew_bus[link] = new_bus;
+        wait_copy_load(link, old_bus, load_edge);
+      end
+      begin
+        wait (dut.hash_sel === new_bus);
+        skew_hash_bits(link, new_bus, old_bus, early, second_changed, mixed);
+      end
+      begin
+        delay_hash_toggle(link, toggle_delay);
+        delay_hash_toggle(link, toggle_delay);
+      end
+    join
+    if (first_result.response !== OKAY || second_result.response !== OKAY) fail("HASH_SEL writes back to back not OKAY");
+    if (mixed >= 0 && load_edge >= 0) reached = int'(mixed - load_edge);
+    if (load_edge >= 0) margin = second_changed - link_edge_time(link, load_edge);
+    wait_packets(ids, 1000, $sformatf("headers sent by link %0d across two HASH_SEL changes", link));
+    hash_change_on = 0;
+    hash_model = hash_register(old_bus);
+
+    // Send a header 16 link cycles after the second response, which must use the value written last
+    settled = second_result.response_time + 16 * LINK_PERIOD;
+    while ($realtime < settled) core_cycles(1);
+    ids.delete();
+    ids.push_back(queue_header(link, 34'hF0));
+    wait_packets(ids, 1000, $sformatf("header sent by link %0d after the second write settled", link));
+    skew_on[link] = 0;
+    note($sformatf("link %0d: HASH_SEL %h to %h and back %0d clk_ctl cycles later, bit %0d first, toggle %0.2f ns late, %s, %s",
+                   link, hash_before, hash_register(new_bus), second_result.address_cycle - first_result.address_cycle, first_bit, toggle_delay,
+                   load_edge < 0 ? string'("copy kept its value") : $sformatf("copy loaded %0.3f ns before the second change", margin),
+                   reached == -99 ? string'("no mix sampled after that load") : $sformatf("mix sampled %0d link edges after that load", reached)));
+  endtask
+
+  task automatic run_hash_skew_back_to_back();
+    int write_cycles;
+    int covered [int];
+    realtime closest;
+    set_all_vault_delays(1, 4);
+    copy_check_on = 1;
+    copy_check_when = "between two HASH_SEL changes";
+    measure_write_latency(write_cycles);
+
+    // Move the first change across a link period, with the toggle early, midway and late
+    closest = 100;
+    for (int trial = 0; trial < 24; trial++) begin
+      int reached;
+      realtime margin;
+      back_to_back_trial(trial % LINKS, 0.08 + 0.16 * (trial % 8), (trial / 4) % 2, 0.05 + 0.575 * (trial / 8), write_cycles, reached, margin);
+      if (covered.exists(reached)) covered[reached]++;
+      else covered[reached] = 1;
+      if (reached != -99 && margin < closest) closest = margin;
+    end
+    copy_check_on = 0;
+
+    // Check that the mix was sampled at three or more link edges after the first load
+    if (covered.exists(-99)) covered.delete(-99);
+    if (covered.size() < 3) fail($sformatf("the second change's mix was sampled at %0d different link edges after the first load, expected 3 or more", covered.size()));
+    note($sformatf("24 pairs of HASH_SEL writes, mix sampled at %0d different link edges after the first load, nearest second change %0.3f ns after it, every header steered by a value that HASH_SEL had",
+                   covered.size(), closest));
+    drain_and_check();
+  endtask
 `else
   task automatic run_hash_skew_at_release();
     fail("this build leaves out the HASH_SEL skew run, because it needs HASH_COPY_CHECK");
+  endtask
+
+  task automatic run_hash_skew_back_to_back();
+    fail("this build leaves out the HASH_SEL skew runs, because they need HASH_COPY_CHECK");
   endtask
 `endif

@@ -816,6 +816,8 @@ module reedmace_xbar_tb;
     longint     accept_core_cycle;
     realtime    accept_time;
     realtime    response_time;
+    longint     offer_cycle;
+    longint     response_cycle;
     bit         dropped;
   } write_result_t;
 
@@ -884,6 +886,7 @@ module reedmace_xbar_tb;
     if (b_handshake) begin
       write_outcome.response = b_seen;
       write_outcome.response_time = core_edge_time;
+      write_outcome.response_cycle = ctl_cycle;
       write_results.push_back(write_outcome);
       write_active = 0;
     end
@@ -937,7 +940,8 @@ module reedmace_xbar_tb;
       write_active = 1;
       aw_done = 0;
       w_done = 0;
-      write_outcome = '{response: 2'bxx, address_cycle: -1, data_cycle: -1, accept_core_cycle: -1, accept_time: 0, response_time: 0, dropped: 0};
+      write_outcome = '{response: 2'bxx, address_cycle: -1, data_cycle: -1, accept_core_cycle: -1, accept_time: 0, response_time: 0,
+                        offer_cycle: -1, response_cycle: -1, dropped: 0};
       aw_present = -1;
       w_present = -1;
     end
@@ -966,6 +970,7 @@ module reedmace_xbar_tb;
     end
     if (s_axi_awvalid && aw_present < 0) aw_present = ctl_cycle;
     if (s_axi_wvalid && w_present < 0) w_present = ctl_cycle;
+    if (write_active && aw_present >= 0 && w_present >= 0) write_outcome.offer_cycle = aw_present > w_present ? aw_present : w_present;
 
     // Drive junk on a channel while its valid is low
     s_axi_awaddr = s_axi_awvalid ? write_now.address : 12'(junk32());
@@ -1433,6 +1438,76 @@ module reedmace_xbar_tb;
     if (response !== OKAY || int'(data) < low || int'(data) > committed_count[vault]) begin
       fail($sformatf("PKT_COUNT %0d read %0d, expected %0d to %0d", vault, data, low, committed_count[vault]));
     end
+  endtask
+
+  function automatic string write_name(write_request_t request);
+    string name;
+    case (request.address)
+      HASH_SEL: name = "HASH_SEL";
+      INIT_CREDITS: name = "INIT_CREDITS";
+      default: name = $sformatf("offset %h", request.address);
+    endcase
+    if (request.strobe != 4'hF) return $sformatf("%h with strobes %b to %s", request.data, request.strobe, name);
+    return $sformatf("%h to %s", request.data, name);
+  endfunction
+
+  // Offer a write in the clk_ctl cycle after the response of the one before
+  task automatic write_pair(input write_request_t first, input write_request_t second,
+                            output write_result_t first_result, output write_result_t second_result);
+    int waited;
+    axi_waiters++;
+    while (axi_lock) core_cycles(1);
+    axi_waiters--;
+    axi_lock = 1;
+    write_requests.push_back(first);
+    write_requests.push_back(second);
+    waited = 0;
+    while (write_results.size() < 2 && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    axi_lock = 0;
+    if (write_results.size() < 2) begin
+      fail($sformatf("writes to %h and %h offered back to back did not both complete", first.address, second.address));
+      write_results.delete();
+      return;
+    end
+    first_result = write_results.pop_front();
+    second_result = write_results.pop_front();
+  endtask
+
+  // Check the clk_ctl edge that accepts the second write of a pair
+  // After a HASH_SEL change the next write is accepted no earlier than the fourth clk_ctl edge after the change, and
+  // no later than four cycles after its valid. After any other write the slave must not add that wait, so the write
+  // is accepted before the fourth edge.
+  task automatic check_write_spacing(input write_request_t first, input write_request_t second, input bit changes);
+    write_result_t first_result;
+    write_result_t second_result;
+    longint effect;
+    longint accepted;
+    string pair;
+    write_pair(first, second, first_result, second_result);
+    pair = $sformatf("write of %s after a write of %s", write_name(second), write_name(first));
+    if (first_result.response !== OKAY || second_result.response !== OKAY) begin
+      fail($sformatf("%s answered %b and %b", pair, first_result.response, second_result.response));
+      return;
+    end
+    if (second_result.offer_cycle != first_result.response_cycle) begin
+      fail($sformatf("%s offered at clk_ctl edge %0d, not at the response edge %0d", pair, second_result.offer_cycle, first_result.response_cycle));
+    end
+
+    // Count from the last handshake of the first write to the first of the second
+    effect = first_result.address_cycle > first_result.data_cycle ? first_result.address_cycle : first_result.data_cycle;
+    accepted = second_result.address_cycle < second_result.data_cycle ? second_result.address_cycle : second_result.data_cycle;
+    if (changes && accepted < effect + 4) begin
+      fail($sformatf("%s accepted %0d clk_ctl edges after the HASH_SEL change, before the fourth edge after it", pair, accepted - effect));
+    end else if (changes && accepted > second_result.offer_cycle + 4) begin
+      fail($sformatf("%s accepted %0d clk_ctl edges after its valid, later than 4 cycles", pair, accepted - second_result.offer_cycle));
+    end else if (!changes && accepted >= effect + 4) begin
+      fail($sformatf("%s accepted %0d clk_ctl edges after it, held back although HASH_SEL did not change", pair, accepted - effect));
+    end
+    note($sformatf("%s, which %s HASH_SEL: response %0d and acceptance %0d clk_ctl edges after the first took effect", pair,
+                   changes ? string'("changed") : string'("kept"), first_result.response_cycle - effect, accepted - effect));
   endtask
 
   task automatic set_hash(logic [31:0] value);
@@ -2036,6 +2111,16 @@ module reedmace_xbar_tb;
       end
       note($sformatf("read at clk_ctl cycle %0d, write at %0d and %0d, read gave %h", taken.address_cycle, written.address_cycle, written.data_cycle, taken.data));
     end
+
+    // Writes offered at the response of a write that changes HASH_SEL, and of writes that do not
+    check_write_spacing('{HASH_SEL, 32'h0000_1105, 4'hF, 0, 0, 0}, '{HASH_SEL, 32'h0000_0A03, 4'hF, 0, 0, 0}, 1);
+    check_write_spacing('{HASH_SEL, 32'h0000_1105, 4'hF, 0, 2, 0}, '{INIT_CREDITS, INIT_CREDITS_RESET, 4'hF, 0, 0, 0}, 1);
+    check_write_spacing('{HASH_SEL, 32'h0000_1105, 4'hF, 0, 0, 0}, '{HASH_SEL, 32'h0000_0A03, 4'hF, 0, 0, 0}, 0);
+    check_write_spacing('{INIT_CREDITS, INIT_CREDITS_RESET, 4'hF, 0, 0, 0}, '{HASH_SEL, 32'h0000_1105, 4'hF, 0, 0, 0}, 0);
+    check_write_spacing('{HASH_SEL, 32'hFFFF_FFFF, 4'h0, 2, 0, 0}, '{INIT_CREDITS, INIT_CREDITS_RESET, 4'hF, 0, 0, 0}, 0);
+    reg_check(HASH_SEL, 32'h0000_1105);
+    reg_check(INIT_CREDITS, INIT_CREDITS_RESET);
+    note("a HASH_SEL change held the next write to the fourth clk_ctl edge, other writes held nothing");
     set_hash(HASH_SEL_RESET);
 
     // Packet counters
@@ -2648,6 +2733,7 @@ module reedmace_xbar_tb;
       "init_credits_min": run_init_credits_min();
       "credit_in_flight": run_credit_in_flight();
       "hash_skew_at_release": run_hash_skew_at_release();
+      "hash_skew_back_to_back": run_hash_skew_back_to_back();
       default: ;
     endcase
     if (test_name inside {directed_runs}) run_finished = 1;

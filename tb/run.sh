@@ -22,7 +22,7 @@ runs=(workload latency mixed hot_vault starve bad_packets registers reset_core r
 
 # List the directed runs where requests meet
 # The sign-off bench accepts at most twelve runs, so these run here only.
-directed=(two_links_one_vault credit_with_match write_in_traffic link_reset_in_traffic core_reset_in_traffic ctl_reset_in_traffic link_reset_after_tail init_credits_min credit_in_flight hash_skew_at_release)
+directed=(two_links_one_vault credit_with_match write_in_traffic link_reset_in_traffic core_reset_in_traffic ctl_reset_in_traffic link_reset_after_tail init_credits_min credit_in_flight hash_skew_at_release hash_skew_back_to_back)
 if [ "${1:-}" = directed ]; then
   runs=("${directed[@]}")
 elif [ "${1:-}" = all ]; then
