@@ -900,10 +900,12 @@ database of run r16 (the hold diagnosis record).
      - margin
      - where it comes from
    * - routed ECO, shift mode
-     - 6 ps
+     - 10 ps
      - The floor: sign-off's worst shift-mode hold in release 1.1 was +4.9 ps. The
-       ECO's own extraction read the worst shift endpoint 0.3 ps above sign-off (r16),
-       so 6 ps keeps it at or above 1.1's.
+       ECO's own extraction read the worst shift endpoint 0.3 ps above sign-off in
+       r16, but 4.1 ps above it in r22 (+6.0 against +1.9) and 2.5 ps above it in r24
+       (+6.0 against +3.5), because the shift round times the nets that it adds on
+       wire estimates. The margin is the floor, the largest offset seen and 1 ps.
    * - routed ECO, functional
      - 11 ps
      - The floor: 1.1's worst functional hold, +7.2 ps. In r16 the ECO's own extraction
@@ -932,9 +934,10 @@ database of run r16 (the hold diagnosis record).
        between clock trees lose up to 36 ps when the scan clock's balance changes with
        the extracted wires; the ECO repairs them.
    * - routed ECO, setup
-     - 11 ps
-     - 1.1's worst setup (+9.9 ps) and 1 ps. The ECO's extraction read 1.1's worst
-       setup equal to sign-off's.
+     - 22 ps
+     - The release goal of +20 ps, which keeps room for metal-only fixes, and 2 ps.
+       The ECO's extraction read 1.1's worst setup equal to sign-off's, and r24's
+       0.5 ps below it (+18.9 against +19.4).
 
 Release 1.1 used 15 ps after the tree, 20 ps in shift mode, 10 ps after global route
 and 5 ps in the ECO. Those margins were not derived: most of 1.1's 14,239 hold buffers

@@ -154,20 +154,20 @@ if {$mode eq "shift"} {
 }
 
 # Setup repair margin of the routed ECO
-# The specification's ECO setup margin (11 ps) keeps sign-off's worst setup
-# at or above release 1.1's (+9.9 ps); this stage's extraction read 1.1's
-# worst setup equal to sign-off's (r16).
-set eco_setup_margin 11.0
+# The specification's ECO setup margin (22 ps) keeps sign-off's worst setup
+# at the release goal of +20 ps; this stage's extraction read the worst setup
+# within 0.5 ps of sign-off's (r16, r24).
+set eco_setup_margin 22.0
 if {$mode eq "func"} {
   set setup_slack [expr {$setup_slack - $eco_setup_margin}]
 }
 
 # Hold repair margin of the routed ECO
-# The specification's ECO margins (11 ps functional, 6 ps shift) keep
+# The specification's ECO margins (11 ps functional, 10 ps shift) keep
 # sign-off's worst hold at or above release 1.1's in each mode. The HB delay
 # cells are freed for the hold repairs only (hold_repair.tcl).
 source flow/hold_repair.tcl
-set eco_hold_margin [expr {$mode eq "func" ? 11.0 : 6.0}]
+set eco_hold_margin [expr {$mode eq "func" ? 11.0 : 10.0}]
 set hold_slack [expr {$hold_slack - $eco_hold_margin}]
 
 # Count slew and load violations with the scan pins free
