@@ -279,8 +279,9 @@ are kept in the run records.
      - high
      - Not changed in the grid, because a grid at 9 um over the allocator would take
        about 4 times its 9 groups. The specification states the limit: such a fix may
-       spend its slack less the ECO's 11 ps setup margin (about 16 ps, 9 um), is timed
-       at SS before routing, and otherwise needs the base layers again.
+       spend only its slack above the +20 ps setup goal (about 2 ps, 1 um, in 1.4's
+       r24e), is timed at SS before routing, and otherwise needs the base layers
+       again.
      - sign-off setup at SS on the fixed database
    * - DR-29
      - The control registers have one group, at the west edge, while five

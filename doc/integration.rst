@@ -9,14 +9,28 @@ makes ``clk_ctl`` itself from ``clk_core``, and you find that clock's edges from
 ``ctl_phase``. What the block does at each port is specified in the *Reedmace-XBAR
 interface*.
 
-The block is delivered as release 1.3, signed off in run r23. It is release 1.2 with
-spare cells for metal-only fixes (section *Spare cells*), and its ports, pin positions
-and order, outline, macros, clock trunk and gates are those of 1.2, so it drops into
-1.2's place. The clock, slack and power figures below come from run r20's database of
-1.2 unless they name r23. In r23 ``clk_core`` insertion is 343.5 ps at SS (250.3 ps at
-FF), worst setup +22.5 ps at SS, worst hold +7.6 ps at FF in shift mode and +8.1 ps in
-functional mode, and power 145.36 mW. Regenerate the views from r23's database before
-you time the block at your level.
+The block is delivered as release 1.4, signed off in run r24e. It is release 1.3 with
+two faults of the link ingress mended and a spacing of HASH_SEL writes, as below. Its
+ports, pin positions and order and outline are those of 1.3 and 1.2, so it drops into
+their place. Its macro row stands 0.288 um higher than 1.3's, because the floorplan
+sizes the south band from the ingress flops, which grew. The clock, slack and power
+figures below come from run r20's database of 1.2 unless they name r23 or r24e. In r24e
+``clk_core`` insertion is 341.9 ps at SS (248.2 ps at FF), worst setup +22.4 ps at SS,
+worst hold +8.1 ps at FF in shift mode and +10.0 ps in functional mode, and power
+145.320 mW. Regenerate the views from r24e's database before you time the block at your
+level.
+
+Release 1.4 differs from 1.3 at the ports in these ways, and a host or driver that
+follows the *Reedmace-XBAR interface* needs no change:
+
+* A flit sent in the cycle before a credit appears, while the host holds none, sets
+  CREDIT and is dropped. Release 1.3 accepted it and dropped the next legal flit.
+* After a link or core reset, the first credit comes six link cycles later than in
+  1.3, well inside the interface's bounds.
+* After a write that changes HASH_SEL, the AXI4-Lite slave accepts the next write no
+  earlier than the fourth ``clk_ctl`` edge. Other writes are not delayed.
+* Write HASH_SEL only while every link clock runs. A link whose clock is stopped across
+  two changes keeps the old value, in 1.3 as in 1.4.
 
 Release 1.2 has the function of release 1.1: a write of INIT_CREDITS below 5 gets
 SLVERR and changes nothing (see the *Reedmace-XBAR interface*), where 1.0 took any
@@ -304,7 +318,7 @@ worst setup +27.3 ps at SS.
 Spare cells
 -----------
 
-Release 1.3 carries 70 groups of spare cells for a logic fix in the metal layers alone.
+The block carries 70 groups of spare cells, as since release 1.3, for a logic fix in the metal layers alone.
 They are part of the netlist and the GDS, and they change no port, pin, view or
 budget. Each group holds 16 gates (two ``INVx1`` and ``AO21x1``, and one each of
 ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``OR3x1``, ``AND4x1``, ``OR4x1``,
@@ -317,7 +331,7 @@ group at the median point of each read side, the allocator and the AXI4-Lite reg
 Every standard cell lies within about 34 um of a spare of each kind, and every cell
 outside the macro row within about 25 um.
 
-.. list-table:: Spare cells (run r23)
+.. list-table:: Spare cells (run r24e)
    :header-rows: 1
    :widths: 50 50
 
@@ -330,7 +344,7 @@ outside the macro row within about 25 um.
    * - leakage at TT
      - 1.84 uW
    * - farthest standard cell from a spare of each kind
-     - 34.4 um (25 um for 99.0% of the cells)
+     - 34.0 um
 
 Every input of a spare is tied low through its group's ``TIELOx1`` (the async-reset
 flop's set and reset pins high through a ``TIEHIx1``), and every output is open. The
@@ -348,7 +362,7 @@ cells, places, fill, pins and outline, so its LEF view is unchanged and your flo
 and grid stay valid, but its netlist, Liberty views and SPEF are written again and must
 replace the old ones. The *Reedmace-XBAR specification*, section *Spare cells*, gives
 the plan and its limits, among them that a fix on the allocator's tightest paths must
-find its spares within about 9 um.
+find its spares within about 1 um, so such a fix needs the base layers again.
 
 
 Estimates
@@ -410,8 +424,9 @@ macro. The static drop was judged at the whole 145.3 mW, and so at the higher fi
 Open items
 ----------
 
-The block's ``clk_core`` insertion is 342.3 ps at SS, 7.7 ps under its 350 ps limit, and
-the clock arcs of the Liberty views carry it. Releases 1.0 and 1.1 carry wrong-way M6
+The block's ``clk_core`` insertion is 341.9 ps at SS in r24e, 8.1 ps under its 350 ps
+limit, and the clock arcs of the Liberty views carry it. Two HASH_SEL changes while a
+link clock is stopped leave that link on the old value (see above). Releases 1.0 and 1.1 carry wrong-way M6
 pieces of their 0.064 um trunk rule that break the kit's rule M6.W.3 outside the
 windows their DRC runs drew (3 in 1.1's layout). 1.2 routes its trunk with a 0.160 um
 rule on M6, so replace a 1.0 or 1.1 block by 1.2.

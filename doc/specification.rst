@@ -1125,7 +1125,7 @@ Protection through the flow
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-A fix on the final database of 1.3 uses the spares as follows.
+A fix on the final database of the release uses the spares as follows.
 
 1. Synthesize the new RTL and find the changed registers' cones, as for 1.1's fix.
 2. Map each new gate on a free spare of its kind in the nearest group, whatever that
@@ -1146,7 +1146,7 @@ A fix on the final database of 1.3 uses the spares as follows.
 5. Change only wires and vias on M1 to M7 and V1 to V6 (cell pins are on M1). No cell
    is added, moved, resized or removed, and fill stays.
 
-Sign-off's ``[frozen]`` check then compares the fixed layout with 1.3's, keeping
+Sign-off's ``[frozen]`` check then compares the fixed layout with the release's, keeping
 ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
 The netlist and the clock tree change where the fix connects, so they are not kept,
 and the ECO script lists the spares that it used and every cell whose pins it moved,
@@ -1155,7 +1155,7 @@ fixed database.
 
 A spare flop on a leaf adds its clock pin and a few micrometres of wire, about 2 fF, to
 a leaf net that carries 20 to 40 fF, which makes that leaf's registers about 1 to 2 ps
-later at SS. That is small against the 80 ps skew limit, but 1.3's ``clk_core``
+later at SS. That is small against the 80 ps skew limit, but the ``clk_core``
 insertion target leaves little room, so a fix should clock a spare from a leaf that is
 not the latest in its domain. A fix whose new path misses hold takes a group's delay
 cells, because no cell can be added.
@@ -1163,8 +1163,9 @@ cells, because no cell can be added.
 The allowance of 40 ps does not hold on the block's tightest paths. In run r20, 77 of
 the 85 endpoints under 60 ps are allocator, pool and counter registers, and the 11 under
 40 ps are allocator registers, the worst at 27.3 ps. A fix there may spend only its
-slack less the routed ECO's 11 ps setup margin, about 16 ps or 9 um of spare distance,
-and the ECO times it at SS before routing. A fix that cannot meet that needs the base
+slack above the +20 ps setup goal, and the ECO times it at SS before routing. In 1.4
+(run r24e) the worst setup slack is +22.4 ps, so a fix on the worst paths has about
+2 ps, or about 1 um of spare distance. A fix that cannot meet that needs the base
 layers again.
 
 Release history
@@ -1179,3 +1180,6 @@ and wide leaves cut at the depth of the others. Its ports, pin positions and ord
 outline and macro placement are those of 1.1. Run r20 signed it off.
 Release 1.3 is 1.2 with the spare cells above, on 1.2's ports, pins, outline and
 macros, and run r23 signed it off.
+Release 1.4 mends the CREDIT check and the HASH_SEL copy of the link ingress and
+spaces HASH_SEL writes (DR-37 to DR-39) on 1.3's ports, pins and outline, and run r24e
+signed it off.

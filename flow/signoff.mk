@@ -44,7 +44,7 @@ signoff-item-xcheck: xcheck
 signoff-item-check-slvt: check-slvt
 signoff-item-check-floorplan: check-floorplan
 # Report the trunk on the final database and its extracted wires
-# Release 1.3 holds the clk_core insertion at SS to 345 ps.
+# The release holds the clk_core insertion at SS to 345 ps (since 1.3).
 signoff-item-trunk-report-ss signoff-item-trunk-report-ff: signoff-item-trunk-report-%: $(FINAL_DB)
 	TRUNK_CORE_TARGET=345 TRUNK_SPEF=$(RESULTS)/8_final.spef $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  trunk-report-$* TRUNK_DB=$(FINAL_DB)
@@ -110,7 +110,7 @@ outline: $(FINAL_DB)
 # The targets name no database as a prerequisite, so that they build nothing,
 # and the check fails on a missing database. An empty SPARE_REF_DB skips the
 # comparison.
-# Release 1.3 holds the cell area without the spares to 12,850 um2.
+# The release holds the cell area without the spares to 12,850 um2 (since 1.3).
 SPARE_DB ?= $(FINAL_DB)
 SPARE_REF_DB ?= $(RESULTS)/5_place.odb
 SPARE_LOGIC_AREA_MAX ?= 12850

@@ -287,3 +287,23 @@ produce the figure.
      - 0 router violations, DRC pass
      - 12,985 (cell area in sign-off)
      - *Release 1.3 with spare cells*
+   * - r24
+     - 8c6d17d (stages), fa78b4d (sign-off)
+     - flow from an empty build folder to the views, sign-off command: SIGNOFF FAIL, 26 passed, goals failed
+     - +19.4 in sign-off
+     - 0 in sign-off
+     - +3.5 (shift mode, FF, sign-off); functional +10.0
+     - 0
+     - 0 router violations, DRC pass
+     - 12,961 (cell area in sign-off)
+     - *Release 1.4, link ingress faults mended*
+   * - r24e
+     - e632003
+     - routed ECO again on r24's routed database with 22 ps setup and 10 ps shift-hold margins, ``make signoff``: SIGNOFF PASS, 27 passed, own checks 10 passed
+     - +22.4 in sign-off
+     - 0 in sign-off
+     - +8.1 (shift mode, FF, sign-off); functional +10.0
+     - 0
+     - 0 router violations, DRC pass
+     - 12,966 (cell area in sign-off)
+     - *Release 1.4, link ingress faults mended*

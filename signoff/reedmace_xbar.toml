@@ -107,7 +107,7 @@ from = ["u_ctl_regs.field_a", "u_ctl_regs.field_b"]
 to = ["g_link[*].u_ingress.hash_sample", "g_link[*].u_ingress.hash_field_a", "g_link[*].u_ingress.hash_field_b"]
 reason = "HASH_SEL is stable before its toggle is launched, and no write is accepted for three clk_ctl cycles after a change, so the field holds still while each link loads its copy on the synchronized toggle; in reset a link also samples HASH_SEL each cycle, and that sample reaches the copy six link cycles after the last one, with no credit returned before, by when the toggle of any change that the sample caught in flight has reloaded both"
 
-# Release 1.3 goals, each against release 1.2 (run r20)
+# Release goals since 1.3, each against release 1.2 (run r20)
 # The spares may take up to 2% of 1.2's cell area, the setup slack keeps the
 # headroom that a metal-only fix will need, and no hold slack may fall below
 # release 1.1's. The area without the spares, the hold-buffer count and the
