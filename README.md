@@ -8,7 +8,7 @@ whole to its vault's port. It is hardened as one flat block, `reedmace_xbar`, on
 
 ![Routed layout: signal and clock wires with the supply grid hidden, vault buses in the north half, the macro row across the middle and the link ingress band in the south](runs/pictures/routed.png)
 
-The picture is the final database of release 1.3 in run r23 (commit 18fca05), drawn by
+The picture is the final database of release 1.4 in run r24e (commit e632003), drawn by
 `make routed-picture` with the supply grid and the standard cells hidden.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port and register
@@ -18,45 +18,52 @@ behaviour in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Targets and results
 
-**Release 1.3 is signed off.** Run r23 built it with one `make signoff` from an empty
-build folder at commit 18fca05: `SIGNOFF PASS reedmace_xbar: 27 passed` (lock N/A,
-because that checkout lay outside the workspace), every goal met, and the own checks
-`10 passed, 0 failed`. `runs/signoff.csv` holds r23's figures, and `signoff run
---release` on the same database in the workspace gave `SIGNOFF PASS reedmace_xbar: 29
-passed`, lock 2 of 2 and record 17 of 17. Record:
-[r21 to r23](runs/r23-release-1.3.rst); 1.2's is [r20](runs/r20-release-1.2.rst).
+**Release 1.4 is signed off.** Run r24e built it with `make signoff` at commit e632003,
+from the routed database of run r24 (built from an empty folder at 8c6d17d, whose stage
+inputs up to routing are e632003's) with the routed ECO rebuilt: `SIGNOFF PASS reedmace_xbar: 27 passed`, every goal
+met, and the own checks `10 passed, 0 failed`. `runs/signoff.csv` holds r24e's figures, and
+`signoff run --release` on the same database in the workspace gave `SIGNOFF PASS reedmace_xbar: 29 passed`, lock 2 of 2 and record 17 of 17.
+Record: [r24 and r24e](runs/r24-release-1.4.rst); 1.3's is [r23](runs/r23-release-1.3.rst).
 
-| target | 1.3 limit or goal | 1.2 (r20, a31fb7c) | 1.3 (r23, 18fca05) |
+| target | limit or goal | 1.3 (r23, 18fca05) | 1.4 (r24e, e632003) |
 |---|---|---|---|
-| spare cells (own check) | planned mix, at most 256 um2 | none | 1,644 in 70 groups, 187.8 um2 |
-| farthest standard cell from a spare of each kind (own check) | at most 40 um | `-` | 34.4 um |
-| `cell_area_um2`; without the spares (own check) | at most 13,050; 12,850 | 12,792.3; 12,792.3 | 12,985.3; 12,797.5 |
-| `power_mw` | at most 145.5 | 145.336 | 145.362 |
-| power: macros, clock, sequential, combinational, leakage (mW) | `-` | 110.20, 9.94, 16.07, 9.12, 2.21 | 110.20, 9.96, 16.08, 9.12, 2.21 (spares 1.84 uW at TT) |
-| worst setup slack (SS) | at least +20 ps | +27.3 ps | +22.5 ps |
-| worst hold slack, shift / functional (FF) | at least +4.9 / +7.2 ps | +5.3 / +10.9 ps | +7.6 / +8.1 ps |
-| hold buffers (own count) | at most 3,632 | 3,302 | 3,319 |
-| `clk_core` insertion at SS | at most 345 ps | 342.3 ps | 343.5 ps |
-| trunk spread; skew per domain | 30 ps; 80 ps | 15.7 ps; at most 55.4 ps | 9.9 ps; at most 56.8 ps |
-| control mutants caught | 14 of 20 | 17 | 18 |
+| spare cells (own check) | planned mix, at most 256 um2 | 1,644 in 70 groups, 187.8 um2 | 1,644 in 70 groups, 187.8 um2 |
+| farthest standard cell from a spare of each kind (own check) | at most 40 um | 34.4 um | 34.0 um |
+| `cell_area_um2`; without the spares (own check) | at most 13,050; 12,850 | 12,985.3; 12,797.5 | 12,966; 12,778.2 |
+| `power_mw` | at most 145.5 | 145.362 | 145.320 |
+| worst setup slack (SS) | at least +20 ps | +22.5 ps | +22.4 ps |
+| worst hold slack, shift / functional (FF) | at least +4.9 / +7.2 ps | +7.6 / +8.1 ps | +8.1 / +10.0 ps |
+| hold buffers (own count) | at most 3,632 | 3,319 | 3,271 |
+| `clk_core` insertion at SS | at most 345 ps | 343.5 ps | 341.9 ps |
+| trunk spread; skew per domain | 30 ps; 80 ps | 9.9 ps; at most 56.8 ps | 8.6 ps; at most 63.9 ps |
+| control mutants caught | 14 of 20 | 18 | 17 |
+| fault runs on the mended faults (`make test`) | each fails on its fault | `-` | 4 of 4 |
 | DRC, LVS, crossings, every other sign-off check | pass | pass | pass |
 | scan shift, four-state check, SLVT share, floorplan and scan check | pass | pass | pass |
-| ports, pin shapes and order, outline, macros, trunk and gates | equal to 1.2 | `-` | equal (gate G3 one site aside) |
-| sign-off | SIGNOFF PASS | PASS (r20) | PASS (r23) |
+| ports, pin shapes and order, outline | equal to 1.3 | equal to 1.2 | equal on the floorplan databases (macro row 0.288 um higher) |
+| sign-off | SIGNOFF PASS | PASS (r23) | PASS (r24e) |
+
+Release 1.4 mends two faults of the link ingress against the interface. The CREDIT
+check no longer counts the credit launched with a flit's own sample edge, and a link
+leaving reset takes HASH_SEL through a sample register and six settle cycles, so its
+steering copy never holds a mix of two values. The AXI4-Lite slave also spaces HASH_SEL
+changes, so that a link never loads its copy while the next change is crossing. The
+specification's section *Resets and modes* derives both bounds, and design review rows
+DR-37 to DR-40 give the cases.
 
 ## Spare cells
 
-Release 1.3 holds 70 groups of spare cells, each with 16 gates, a buffer, two delay
+The block holds 70 groups of spare cells, as since release 1.3, each with 16 gates, a buffer, two delay
 cells and two flops (an async-reset flop more in the link, allocator and control
 groups, an OA222 more in the vault groups), inputs tied through one tie cell per group
 and outputs open. They stand on a 16-column grid at the vault pitch in four rows and at
 the read sides, the allocator and the control registers, so that a metal-only fix
-finds every kind within 34.4 um of any cell. The flow creates them after global
+finds every kind within 34 um of any cell. The flow creates them after global
 placement (`flow/spares.tcl`, plan in `flow/spare_plan.tcl`), and `scripts/check_spares.tcl`
 checks them in `make signoff` and in CI. The specification's section *Spare cells*
 derives the plan and gives the metal-only procedure.
 
-![Stitched placement of run r23 with the spare groups highlighted](runs/pictures/spares.png)
+![Stitched placement of run r24 with the spare groups highlighted](runs/pictures/spares.png)
 
 ## Releases
 
@@ -65,7 +72,8 @@ derives the plan and gives the metal-only procedure.
 | 1.0 | the block as specified; INIT_CREDITS takes any value | ea5e771, r14 (rebuilt in r16) | check out 87095d9, `make finish` |
 | 1.1 | 1.0 with a write of INIT_CREDITS below 5 refused with SLVERR, made as a functional ECO on the 1.0 final database | e320e6e, r16 | check out 87095d9, `make finish eco1` |
 | 1.2 | 1.1's function, with the rule in the RTL, rebuilt by the whole flow with the hold repair at its cause; a drop-in replacement for 1.1 | a31fb7c, r20 | check out e390b75, `make signoff` |
-| 1.3 | 1.2 with spare cells for metal-only fixes; a drop-in replacement for 1.2 (same ports, pins, outline, macros, trunk and gates) | 18fca05, r23 | `make signoff` on main |
+| 1.3 | 1.2 with spare cells for metal-only fixes; a drop-in replacement for 1.2 (same ports, pins, outline, macros, trunk and gates) | 18fca05, r23 | check out 5f74d5e, `make signoff` |
+| 1.4 | 1.3 with the link ingress's CREDIT check and HASH_SEL copy mended and HASH_SEL writes spaced; a drop-in replacement for 1.3 (same ports, pins and outline) | e632003, r24e | `make signoff` on main |
 
 At commit 87095d9, `make signoff` builds and signs off 1.0 and 1.1 (r16). Their targets,
 figures and build history are in [runs/releases-1.0-1.1.md](runs/releases-1.0-1.1.md).
@@ -73,21 +81,25 @@ The repository holds no tags; each release is named by its commit.
 
 ## What is open
 
-- `clk_core` insertion meets its 345 ps target by 1.5 ps on 1.2's placement. Run r22,
-  whose synthesis only renamed three flops, placed differently and reached 354.5 ps
-  (two ungated leaves fed across the macro row), and a routed repeater on those feeds
-  (r22e) made them later. No robust cure of long leaf feeds is in the flow.
-- The three HASH_SEL flops keep their generated names in the crossing entry, because the
-  synthesis hook that names them changed the placement as above.
+- Two HASH_SEL changes while a link clock is stopped leave that link on the old value,
+  because the link sees a toggle and not a level (DR-40). The interface asks for every
+  link clock to run while HASH_SEL is written; the design is unchanged.
+- `clk_core` insertion reached 341.9 ps in r24e on a new placement, within its 345 ps
+  target. Long leaf feeds across the macro row set it, as in r22 (354.5 ps), and no
+  cure of them is in the flow.
 - Mutants 102 and 108 (gates held open) are caught by the project's RTL runs and by
   `make test`, but sign-off's bench may not look inside the design, so its draw still
-  lists them; mutant 100 survives as in 1.2.
-- The metal-only procedure has not been run on 1.3; no fix has used a spare.
+  lists them; mutant 100 survives as in 1.2. The HASH_SEL skew runs reach inside the
+  design too, so they run in `make test` only.
+- The testbench does not skew HASH_SEL around the release of a core reset, and does not
+  aim a flit at the cycle before the first credit after a core reset. The same logic
+  serves both resets, and both are covered after a link reset.
+- The metal-only procedure has not been run; no fix has used a spare.
 - Sign-off's DRC deck runs on 76 of the die's 378 windows in every run. 1.0 and 1.1
   carry the latent M6.W.3 fault of their trunk rule.
 - The four-state check simulates the RTL only; netlists are covered by sign-off's gatesim.
-- CI: `.ci/run` at 18fca05 passed in a clean clone with an empty HOME in 646 s on the
-  build machine, beside the release run; the CI service's own time is not known here.
+- CI: `.ci/run` at e632003 passed in a clean clone with an empty HOME in 774 s on the
+  build machine, beside r24e's sign-off; the CI service's own time is not known here.
 
 ## Tools
 
@@ -113,10 +125,11 @@ this repository.
 make test
 ```
 
-It builds the testbench in Verilator with its check of the regional gate enables, runs
-the twelve runs of the sign-off bench and the eight directed interface cases, runs the
-workload on two mutated copies of the RTL that hold a gate open (each must fail), runs
-the reference model's self-test, and ends with `N passed, M failed`. CI (`.ci/run`) runs the flow to placement, this command and the
+It builds the testbench in Verilator with its check of the regional gate enables and its
+HASH_SEL skew runs, runs the twelve runs of the sign-off bench and the eleven directed
+interface cases, runs the workload on two mutated copies of the RTL that hold a gate
+open, runs the credit and HASH_SEL cases on three mutated copies that restore the faults
+they cover (each run must fail), runs the reference model's self-test, and ends with `N passed, M failed`. CI (`.ci/run`) runs the flow to placement, this command and the
 sign-off bench, coverage and mutants side by side, then the placed-database checks (the
 spare check among them) and `signoff run --early`, and ends with a table of each step's
 verdict and time.
