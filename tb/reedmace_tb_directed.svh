@@ -1197,9 +1197,9 @@
     cycles = int'((written.accept_time - pickup) / (2 * core_period()));
   endtask
 
-  // One write of HASH_SEL aimed so that its mixed value is sampled lead link cycles before the first credit
-  // The output gives the lead reached, or -99 when no link edge fell inside the skew.
-  task automatic skew_trial(int link, int lead, int first_bit, realtime toggle_delay, int write_cycles, ref int flush_cycles [LINKS],
+  // One write of HASH_SEL aimed so that its mixed value is sampled advance link cycles before the first credit
+  // The output gives the advance reached, or -99 when no link edge fell inside the skew.
+  task automatic skew_trial(int link, int advance, int first_bit, realtime toggle_delay, int write_cycles, ref int flush_cycles [LINKS],
                             output int reached);
     logic [9:0] old_bus;
     logic [9:0] new_bus;
@@ -1236,7 +1236,7 @@
     ids.push_back(queue_header(link, 34'h20));
     ids.push_back(queue_header(link, {random32(), 2'b00}));
 
-    // Choose a clk_ctl edge for the write and a release edge that put the mixed sample at the lead
+    // Choose a clk_ctl edge for the write and a release edge that put the mixed sample at the advance
     core_edge();
     base = ctl_edge ? core_edge_time : core_edge_time + core_period();
     release_edge = -1;
@@ -1248,12 +1248,12 @@
       planned = link_edge_after(link, effect + SKEW_EARLY);
       gap = link_edge_time(link, planned) - effect;
       if (gap < 0.1 || gap > SKEW_BOUND - 0.17) continue;
-      if (planned + lead - flush_cycles[link] < asserted + 8) continue;
-      if (link_edge_time(link, planned + lead - flush_cycles[link]) < $realtime + LINK_PERIOD) continue;
-      release_edge = planned + lead - flush_cycles[link];
+      if (planned + advance - flush_cycles[link] < asserted + 8) continue;
+      if (link_edge_time(link, planned + advance - flush_cycles[link]) < $realtime + LINK_PERIOD) continue;
+      release_edge = planned + advance - flush_cycles[link];
     end
     if (release_edge < 0) begin
-      fail($sformatf("no write time found for link %0d at lead %0d", link, lead));
+      fail($sformatf("no write time found for link %0d at advance %0d", link, advance));
       release_link_reset(link, asserted + 8, first);
       skew_on[link] = 0;
       return;
@@ -1313,21 +1313,21 @@
     end
     note($sformatf("a HASH_SEL write takes effect %0d clk_ctl cycles after its valid", write_cycles));
 
-    // Try each lead on four links, with both mixes and the toggle early or late
+    // Try each advance on four links, with both mixes and the toggle early or late
     // The value swaps in every write, so the bit that changes first alternates every two writes.
-    for (int lead = -2; lead <= 14; lead++) begin
+    for (int advance = -2; advance <= 14; advance++) begin
       for (int variant = 0; variant < 4; variant++) begin
         int reached;
-        skew_trial((lead + 2 + variant) % LINKS, lead, variant / 2, (lead + 2 + variant) % 2 ? 1.2 : 0.05, write_cycles, flush_cycles, reached);
+        skew_trial((advance + 2 + variant) % LINKS, advance, variant / 2, (advance + 2 + variant) % 2 ? 1.2 : 0.05, write_cycles, flush_cycles, reached);
         if (covered.exists(reached)) covered[reached]++;
         else covered[reached] = 1;
       end
     end
     copy_check_on = 0;
 
-    // Check that every lead had a mixed sample
-    for (int lead = -2; lead <= 14; lead++) begin
-      if (!covered.exists(lead)) fail($sformatf("no mixed HASH_SEL was sampled %0d link cycles before a first credit", lead));
+    // Check that every advance had a mixed sample
+    for (int advance = -2; advance <= 14; advance++) begin
+      if (!covered.exists(advance)) fail($sformatf("no mixed HASH_SEL was sampled %0d link cycles before a first credit", advance));
     end
     note($sformatf("mixed HASH_SEL sampled at every link edge from 14 cycles before the first credit to 2 after it, %0d writes, every header steered by the old or the new value",
                    17 * 4));
@@ -1350,7 +1350,7 @@
   // The first change lands a chosen time before a link edge, and the second change is skewed so that its early bit
   // reaches the link before the next link edge and the others just after it. The output gives that edge less the edge
   // that loaded the copy for the first change, or -99 when no link edge fell inside the skew or the copy never moved.
-  task automatic back_to_back_trial(int link, realtime lead_target, int first_bit, realtime toggle_delay, int write_cycles,
+  task automatic back_to_back_trial(int link, realtime target_advance, int first_bit, realtime toggle_delay, int write_cycles,
                                     output int reached, output realtime margin);
     logic [9:0] old_bus;
     logic [9:0] new_bus;
@@ -1379,18 +1379,18 @@
     skew_toggle[link] = dut.hash_toggle;
     skew_on[link] = 1;
 
-    // Choose the clk_ctl edge whose write lands the first change nearest the lead before a link edge
+    // Choose the clk_ctl edge whose write lands the first change nearest the advance before a link edge
     core_edge();
     base = ctl_edge ? core_edge_time : core_edge_time + core_period();
     best_error = LINK_PERIOD;
     pickup = 0;
     for (int step = 2; step < 66; step++) begin
       realtime landing;
-      realtime lead;
+      realtime advance;
       realtime error;
       landing = base + 2 * (step + write_cycles) * core_period();
-      lead = link_edge_time(link, link_edge_after(link, landing)) - landing;
-      error = lead > lead_target ? lead - lead_target : lead_target - lead;
+      advance = link_edge_time(link, link_edge_after(link, landing)) - landing;
+      error = advance > target_advance ? advance - target_advance : target_advance - advance;
       if (error < best_error) begin
         best_error = error;
         pickup = base + 2 * step * core_period();
