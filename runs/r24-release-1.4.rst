@@ -244,4 +244,5 @@ CI
 --
 
 ``.ci/run`` at e632003 in a clean clone with an empty HOME passed in 774 s, while r24e's
-views and sign-off ran on the same machine (``CI passed``).
+views and sign-off ran on the same machine (``CI passed``). At e76409b, after the last
+testbench change, it passed again in 753 s.

@@ -98,8 +98,9 @@ The repository holds no tags; each release is named by its commit.
 - Sign-off's DRC deck runs on 76 of the die's 378 windows in every run. 1.0 and 1.1
   carry the latent M6.W.3 fault of their trunk rule.
 - The four-state check simulates the RTL only; netlists are covered by sign-off's gatesim.
-- CI: `.ci/run` at e632003 passed in a clean clone with an empty HOME in 774 s on the
-  build machine, beside r24e's sign-off; the CI service's own time is not known here.
+- CI: `.ci/run` passed in a clean clone with an empty HOME at e632003 in 774 s, beside
+  r24e's sign-off, and at e76409b in 753 s on the build machine; the CI service's own
+  time is not known here.
 
 ## Tools
 
